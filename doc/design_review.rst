@@ -1,0 +1,161 @@
+.. ==========================================================================
+.. design_review.rst  --  review findings against the plan and their fixes
+.. ==========================================================================
+
+=====================
+Design review record
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed by readers who had no part in it and worked concrete
+cases through it. Each finding below names its failing case, the fix that
+the specification now carries, and the test or run that covers it. The bench
+cases are named by their ``+case`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The neighbor wedge is held in reset for several crossings, or its
+       strobe lags by more than about 22 cycles. A seed window that waits for
+       the neighbor stalls own refits, and a timeout reads stale neighbor
+       words.
+     - serious
+     - The seed window opens 48 cycles after the own strobe and never waits.
+       A neighbor strobe is accepted only 0 to 8 cycles after the own strobe,
+       and neighbor words outside an accepted crossing are dropped and
+       counted. Missing neighbor data reads as empty.
+     - ``neighbor`` (idle neighbor, stop and restart, strobe at 0, 8 and 9
+       cycles)
+   * - DR-2
+     - Eight chambers of one station each get a stub late in a crossing. One
+       write of each chamber word per crossing spills into the next crossing.
+     - serious
+     - Each stub is written on arrival into its half word through the write
+       mask. Stale words are hidden by word-valid bits (finding DR-10), not
+       by clearing ahead.
+     - ``dense`` (16 stubs, eight in the last eight cycles, full next
+       crossing, ring wrap over 16 crossings)
+   * - DR-3
+     - Software writes a table word as two 32-bit writes. The table macro has
+       no write mask, so each half overwrites the other.
+     - minor
+     - The low half is staged and the whole word is written with the high
+       half. The interface document states the order, a lone high-half
+       write, WSTRB and the ordering against lane reads.
+     - ``tables``, ``table_live``
+   * - DR-4
+     - A table read is accepted, then ``rst_n`` falls while it waits in the
+       core, and RVALID never rises. Ready cannot fall in the first
+       ``axi_clk`` edge within the 900 ps budget. A late completion after an
+       AXI reset answers a later access.
+     - serious
+     - The slave keeps each core-bound access until acknowledged and issues
+       it again after a core reset. Ready falls from the second edge that
+       sees the core reset. The core drops a pending request while either
+       reset is low, and the slave waits for the acknowledge to fall after
+       its own reset. ``rst_n`` lasts at least two ``clk`` cycles.
+     - ``reset_core``, ``reset_axi``, ``reset_both`` (each offset of a table
+       read and write, and an access in the first cycle after each reset)
+   * - DR-5
+     - A register behind a clock gate whose enable is low through reset keeps
+       its power-up value, because the scan flip-flop has no reset.
+     - minor
+     - Every clock gate opens while its domain's reset is asserted.
+     - gate-level simulation from random starts (sign-off gatesim), the
+       four-state reset check
+   * - DR-6
+     - The slot phase counter has no reset, so it stays unknown in four-state
+       simulation and track timing differs between random starts.
+     - minor
+     - The phase counter is cleared by the core reset, *p*\(*n*) = (*n* - *R*
+       - 1) mod 4.
+     - every bench case (cycle-exact tracks), the four-state reset check
+   * - DR-7
+     - The kit's macro Liberty charges clock energy and sign-off adds the
+       specified 3 mW on top, counting each macro twice.
+     - serious
+     - Sign-off reads a run-time copy of each macro Liberty without power
+       tables, made by a project script, with the specified 3 mW per macro.
+     - sign-off power and IR runs
+   * - DR-8
+     - At about 2.5 W/mm2, a grid fed at every strap hides the chip grid's
+       drop, and one fed a point per bump reads about 4.5%.
+     - serious
+     - Feed points only at the bump sites stated in the integration notes;
+       grid designed for the drop with M7 to M9 straps widened over the
+       macro rows.
+     - IR runs on the placed and routed databases
+   * - DR-9
+     - The north row leaves a corner too small for the pair unit, and the
+       middle band fills to 53% to 64% after scan and repair growth.
+     - minor
+     - Pair unit at the east end of the middle band. The placed density of
+       the middle band is held as well as the core's.
+     - floorplan check in CI, placement run records
+   * - DR-10
+     - Clearing a slot's words ahead in cycles without a write fails for the
+       neighbor banks. A neighbor crossing that lags by eight cycles overlaps
+       two own crossings, so 24 of 25 cycles of one own crossing can carry
+       neighbor writes, and the eight clears do not fit.
+     - serious
+     - Each stub bank has a word-valid bit per word, cleared by the core
+       reset and by the opening of the word's slot, and set by a write. A
+       word whose bit is 0 reads as zero. No clearing ahead is needed.
+     - ``dense``, ``neighbor``
+   * - DR-11
+     - After a core reset, slots still hold words from before the reset or
+       power-up content. A lane reads two old stubs of a chamber that the new
+       crossing never wrote, and old station 4 words become seeds.
+     - serious
+     - The word-valid bits are cleared by the core reset, so no word written
+       before it is read. Stubs before the first strobe after the reset are
+       dropped.
+     - ``reset_core`` (stubs before each reset never reappear), gate-level
+       simulation from random starts
+   * - DR-12
+     - The stub bank address is formed before propagation. A candidate that
+       crosses a chamber border between stations reads the wrong chamber and
+       loses its hit.
+     - minor
+     - The specification predicts the chamber from x + a, ready by edge 1,
+       and reads the neighbor chamber beyond the east border. A hit in
+       another chamber than the predicted one is lost, as specified, because
+       each bank returns one word a step.
+     - ``overflow`` (border tracks), reference model
+   * - DR-13
+     - The ``clk`` and ``axi_clk`` pins may arrive skewed at the block. Only
+       the 8 ps hold uncertainty covers it, so a path between the clocks that
+       passes at the block fails on the chip.
+     - serious
+     - The integration notes allow 20 ps between the two clock pins, and the
+       constraints add it to the uncertainty of every path between the
+       clocks (50 ps setup, 28 ps hold).
+     - sign-off timing of the paths between the clocks
+   * - DR-14
+     - The neighbor alone is reset after its strobe for a crossing was
+       accepted, and its next strobe never comes. Its later stubs would be
+       filed in the old slot.
+     - serious
+     - An accepted neighbor crossing closes 25 cycles after its strobe, and
+       words are dropped until the next accepted strobe. After a reset no
+       stubs are forwarded before the block's own first strobe.
+     - ``neighbor`` (missing neighbor strobe)
+
+2. Checked and held
+===================
+
+The phase arithmetic for two and three lanes (no bank collision, the step 1
+entry slot always free, at most one track a cycle), the throughput of 12 or
+13 seeds per crossing with two lanes, 21 pairs in 25 cycles, the exchange
+port budget with registers at the east edge, the pin counts per edge, scan
+chains of 700 flip-flops at 100 MHz and the SLVT share were recomputed and
+held.

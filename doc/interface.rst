@@ -1,0 +1,274 @@
+.. ==========================================================================
+.. interface.rst  --  mtf_refit ports, words, registers and ordering
+.. ==========================================================================
+
+=====================
+mtf_refit interface
+=====================
+
+1. Ports
+========
+
+Every port is synchronous to the clock in its row. Budgets are external
+delays, counted from the mean clock arrival at the block's registers. Inputs
+are driven by a BUFx2_ASAP7_75t_L and outputs carry 10 fF.
+
+The ports are listed below.
+
+========================== ===== ========= ======= ====================== ================
+Port                       Dir   Width     Edge    Clock                  Budget
+========================== ===== ========= ======= ====================== ================
+``clk``                    in    1         west    (core clock)
+``axi_clk``                in    1         west    (AXI clock)
+``rst_n``                  in    1         west    clk                    400 ps in
+``axi_rst_n``              in    1         west    axi_clk                900 ps in
+``stub_valid``             in    4         south   clk                    450 ps in
+``stub_data``              in    128       south   clk                    450 ps in
+``stub_xing``              in    1         south   clk                    450 ps in
+``xchg_in_valid``          in    4         east    clk                    650 ps in
+``xchg_in_data``           in    128       east    clk                    650 ps in
+``xchg_in_xing``           in    1         east    clk                    650 ps in
+``xchg_out_valid``         out   4         east    clk                    650 ps out
+``xchg_out_data``          out   128       east    clk                    650 ps out
+``xchg_out_xing``          out   1         east    clk                    650 ps out
+``trk_valid``              out   1         north   clk                    400 ps out
+``trk_data``               out   64        north   clk                    400 ps out
+``vtx_valid``              out   1         north   clk                    400 ps out
+``vtx_data``               out   48        north   clk                    400 ps out
+``s_axi_aw*``, ``w*``,     both  16-bit    west    axi_clk                900 ps in and out
+``b*``, ``ar*``, ``r*``          address,
+                                 32-bit
+                                 data
+``scan_en``                in    1         west    clk, axi_clk           50% in shift
+``scan_in``                in    24        west    clk, axi_clk           50% in shift
+``scan_out``               out   24        west    clk, axi_clk           50% in shift
+========================== ===== ========= ======= ====================== ================
+
+Station *n* (1 to 4) uses bits 32\ *n* - 1 to 32\ *n* - 32 of each 128-bit bus
+and bit *n* - 1 of each valid bus. The AXI4-Lite slave has no protection
+inputs. Its channels are ``s_axi_awaddr``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata``,
+``s_axi_rresp``, ``s_axi_rvalid`` and ``s_axi_rready``.
+
+2. Word formats
+===============
+
+2.1 Stub word
+-------------
+
+A stub on a stub stream or the exchange port is one 32-bit word.
+
+=========== ======= ========= =============================================
+Bits        Field   Kind      Meaning
+=========== ======= ========= =============================================
+[11:0]      phi     unsigned  azimuth in the wedge, 4096 units over 30 degrees
+[21:12]     bend    signed    local bending angle, in position units
+[25:22]     quality unsigned  stub quality, 15 best
+[31:26]     (none)            ignored
+=========== ======= ========= =============================================
+
+The chamber of a stub is phi[11:9].
+
+2.2 Stored stub and bank word
+-----------------------------
+
+A stub bank word holds two stored stubs, the first of its chamber and crossing
+in bits [31:0] and the second in bits [63:32]. A stored stub is the stub word
+with bits [31:26] replaced.
+
+=========== ======== ==========================================
+Bits        Field    Value
+=========== ======== ==========================================
+[25:0]      stub     bits [25:0] of the stub word
+[30:26]     (zero)   0
+[31]        present  1
+=========== ======== ==========================================
+
+An empty half, and every half of a word whose word-valid bit is 0, reads as
+zero.
+
+2.3 Table words
+---------------
+
+Each table word is 64 bits of four signed 16-bit fields, except W.
+
+=============== ========== ========== ========== ====================
+Bank            [15:0]     [31:16]    [47:32]    [63:48]
+=============== ========== ========== ========== ====================
+coefficient     cxa        cxk        cak        ckk
+gain            gx         ga         gk         W (unsigned window)
+=============== ========== ========== ========== ====================
+
+The coefficient bank of step *s* is addressed by the curvature bin. The gain
+bank of step *s* is addressed by {h3, h2, h1, cb[7:3]}.
+
+2.4 Track word
+--------------
+
+``trk_data`` carries one track word in each cycle with ``trk_valid`` = 1.
+
+=========== ============= ==================================================
+Bits        Field         Meaning
+=========== ============= ==================================================
+[15:0]      d0            impact parameter, signed, position units
+[31:16]     k             curvature, signed
+[47:32]     phi0          direction at the beam line, signed
+[48]        h1            a station 1 stub was used
+[49]        h2            a station 2 stub was used
+[50]        h3            a station 3 stub was used
+[54:51]     rank          the seed's rank in its crossing
+[58:55]     slot          the crossing's slot
+[62:59]     quality       the seed's quality
+[63]        neighbor      a neighbor stub was used in some step
+=========== ============= ==================================================
+
+2.5 Vertex word
+---------------
+
+``vtx_data`` carries one vertex word in each cycle with ``vtx_valid`` = 1.
+
+=========== ============= ==================================================
+Bits        Field         Meaning
+=========== ============= ==================================================
+[15:0]      r             radius of the vertex, signed, 1/256 position unit
+                          per unit of phi0 (the fit's own scale)
+[31:16]     y             transverse position of the vertex, signed
+[34:32]     i             first position of the pair (0 to 5)
+[37:35]     j             second position of the pair (1 to 6)
+[41:38]     slot          the crossing's slot
+[42]        parallel      the two directions are equal; r is then 0 and y is d0_i
+[47:43]     quality       sum of the two tracks' qualities
+=========== ============= ==================================================
+
+3. Registers
+============
+
+3.1 Address map
+---------------
+
+Addresses are byte addresses. Bits [1:0] are ignored. Every access is 32 bits.
+
+=================== =============================================================
+Address             Content
+=================== =============================================================
+0x0000 to 0x001F    registers (section 3.2)
+0x8000 to 0xBFFF    tables: bank b = addr[13:11], word w = addr[10:3],
+                    half = addr[2] (0 low, 1 high)
+other               no register: SLVERR, reads return 0
+=================== =============================================================
+
+The table banks are numbered below.
+
+====== =====================
+b      Bank
+====== =====================
+0 to 3 coefficient, steps 1 to 4
+4 to 7 gain, steps 1 to 4
+====== =====================
+
+3.2 Registers
+-------------
+
+Every register is read-only. A write to any of them is answered SLVERR and
+changes nothing.
+
+======== ============ ======================================================
+Address  Name         Content
+======== ============ ======================================================
+0x0000   ID           0x4D544631
+0x0004   STATUS       [0] running: a crossing has been accepted since the
+                      core reset; [7:4] LANES; other bits 0
+0x0008   SEED_DROP    [15:0] counter
+0x000C   OWN_DROP     [15:0] counter
+0x0010   NBR_DROP     [15:0] counter
+0x0014   CROSSINGS    [15:0] counter
+0x0018   TRACKS       [15:0] counter
+0x001C   (none)       reads 0, OKAY
+======== ============ ======================================================
+
+A counter read returns its value in some core cycle between the acceptance
+of the read address and the read response.
+
+3.3 Table access
+----------------
+
+A table access must have every byte strobe set. A table write with any
+``s_axi_wstrb`` bit 0 is answered SLVERR and changes nothing.
+
+============================ ================================================
+Access                       Effect
+============================ ================================================
+write, low half              the staging register takes the data; OKAY
+write, high half             the word {data, staging register} is written to
+                             word w of bank b; OKAY once it is written
+read, low or high half       word w of bank b is read; its half is returned
+============================ ================================================
+
+The staging register is not tied to an address. A high-half write always
+writes the staging register's present content as the low half: the last low
+half written since the AXI reset, or zero if there was none. A low-half write
+alone never changes a table. Software loads a word with its low half first
+and its high half second.
+
+4. Ordering
+===========
+
+4.1 Two AXI4-Lite accesses
+--------------------------
+
+The slave serves one access at a time, in the order of acceptance. It accepts
+a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, asserting
+``s_axi_awready`` and ``s_axi_wready`` together. A table write takes effect in the macros within
+24 ``clk`` cycles after the ``axi_clk`` edge that accepts it, and a table read
+samples the macro within the same bound. When a read and a write can
+both be accepted in one ``axi_clk`` cycle, the write is accepted first, and
+the read waits until the write's response has been accepted. A read that
+follows a write to the same word returns the written value.
+
+4.2 AXI4-Lite and lanes on one table word
+-----------------------------------------
+
+A table access uses a bank cycle that no lane owns, so it never meets a lane
+read in one macro cycle. A lane read in a macro cycle before a table write
+returns the old word, and one after it returns the new word. A candidate
+reads each table word once a step, so one step never sees half of a write.
+
+4.3 Stub write and read of one slot
+-----------------------------------
+
+A slot is written during its crossing and the following 8 cycles (the
+neighbor window), and read by lanes and the seed scheduler only from its
+crossing's strobe + 25 on. The slot is opened again 400 cycles after its
+strobe. A read and a write of one word never meet in normal operation. If
+they met in one cycle, the read would return the word's earlier content.
+
+4.4 Access during and after a reset
+-----------------------------------
+
+The outcomes are listed below.
+
+==================================================== ========================================================
+Case                                                 Outcome
+==================================================== ========================================================
+table read or write accepted, then ``rst_n`` low      the access waits, is issued again after the core reset,
+before it completes                                   and completes with its normal response
+access presented while ``rst_n`` is low               not accepted from the second ``axi_clk`` edge that
+                                                      sees the core reset; accepted once it ends
+``axi_rst_n`` low during an access                    the access is abandoned with no response; a core
+                                                      request in flight is dropped by the core; a table
+                                                      write may or may not have taken effect, so the order
+                                                      is free and software writes the word again
+access in the first ``axi_clk`` cycle after           accepted and served normally
+``axi_rst_n`` ends
+access in the first cycle after ``rst_n`` ends        accepted and served normally
+stub or exchange words while ``rst_n`` is low         dropped, not counted
+stub words in the first cycle after ``rst_n`` ends    accepted as in every later cycle (they belong to
+                                                      no crossing until the first strobe)
+both resets together                                  each behaves as alone
+==================================================== ========================================================
+
+Tables keep their content through both resets. Their content at power-up is
+undefined, and software loads every word that the lanes can read before it
+sends stubs.

@@ -1,0 +1,527 @@
+.. ==========================================================================
+.. specification.rst  --  mtf_refit block specification
+.. ==========================================================================
+
+=========================================
+mtf_refit: displaced-muon track refit
+=========================================
+
+1. The design
+=============
+
+``mtf_refit`` refits displaced muon candidates for one 30-degree barrel wedge
+of the muon trigger processor. It is built in ASAP7 and runs at 1.0 GHz, so a
+40 MHz crossing lasts 25 cycles. Stubs of the four stations are buffered in 16
+kit SRAM macros. A seed scheduler ranks the station 4 stubs of each crossing
+and issues them as seeds to the refit lanes. Each lane walks a seed inward in
+four steps of exactly 13 cycles: to station 3, station 2, station 1 and the
+beam line. A step propagates the state with coefficients from a table,
+selects the nearest stub of the target station, and updates the state with a
+gain from a second table. The last step gives the impact parameter.
+
+Finished tracks leave on the track stream. A pair unit keeps the seven tracks
+of largest absolute impact parameter of each crossing and fits a transverse
+vertex for each of their 21 pairs, which leave on the vertex stream. The
+tables are loaded over an AXI4-Lite slave. The block is one level,
+synthesized, placed and signed off flat.
+
+The ports, word formats, registers and every ordering rule that a testbench
+needs are given in the interface document (*mtf_refit interface*). This
+document gives the function, the timing of each stream and the plan of the
+implementation.
+
+1.1 Parameters
+--------------
+
+The parameters of the top level are listed below.
+
+=============== ======= ==================================================
+Parameter       Value   Meaning
+=============== ======= ==================================================
+``LANES``       2       refit lanes (2 or 3), see section 12
+``SCAN_CHAINS`` 24      scan chains, see section 11
+=============== ======= ==================================================
+
+1.2 Conventions
+---------------
+
+Cycle *n* is the interval that starts at rising edge *n* of ``clk``. An input
+that is driven in cycle *n* is sampled at edge *n* + 1. An output "in cycle
+*n*" is driven by a register that was loaded at edge *n*.
+
+Fixed-point values are two's complement unless marked unsigned. ``a >>> b``
+is an arithmetic shift right, which rounds toward minus infinity. ``sat16(v)``
+clamps *v* to the range -32768 to 32767. A product of two 16-bit values is
+formed exactly (32 bits) before any shift. ``clamp(v, lo, hi)`` limits *v* to
+the closed range.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, both on their own ports and of a fixed phase.
+
+============ ========== ==================================================
+Clock        Period     Note
+============ ========== ==================================================
+``clk``      1.0 ns     core clock
+``axi_clk``  2.0 ns     ``clk`` divided by two outside the block; its rising
+                        edges coincide with every other ``clk`` rising edge
+============ ========== ==================================================
+
+Every path between the two clocks is timed. There is no synchronizer and no
+clock multiplexer in the block. Integration must deliver the two clocks to the
+block's pins within 20 ps of each other. The constraints add that skew to the
+uncertainty of every path between the clocks (50 ps setup, 28 ps hold, against
+30 ps and 8 ps within one clock).
+
+2.2 Modes
+---------
+
+The two modes are listed below.
+
+=========== ============================================================
+Mode        Conditions
+=========== ============================================================
+``func``    both clocks at speed, ``scan_en`` = 0
+``shift``   both clock ports driven by the tester at 100 MHz, ``scan_en`` = 1
+=========== ============================================================
+
+2.3 Resets
+----------
+
+Both resets are active low and synchronous. Every register of the block has
+a synchronous reset or none, because the scan flip-flop has no asynchronous
+one.
+
+``rst_n`` is sampled by one register at the west edge, the core reset
+register. The core logic is in reset in every cycle in which that register
+holds 0. Let cycle *R* be the first cycle after a reset in which ``rst_n`` is
+1 at the port. The core reset register then reads 1 from cycle *R* + 1, which
+is the first cycle in which the core runs.
+
+``axi_rst_n`` is sampled directly by the registers of the AXI4-Lite slave.
+
+The behaviour of each reset, alone, is given in the table below.
+
+=================== ===================================== =====================================
+Item                ``rst_n`` low (core reset)            ``axi_rst_n`` low (AXI reset)
+=================== ===================================== =====================================
+minimum length      2 ``clk`` cycles                      2 ``axi_clk`` cycles
+lanes, seeds,       emptied; counters cleared; phase      keep running
+pair unit           counter cleared
+stub and exchange   words in port cycles up to *R* are    keep running
+inputs              dropped and not counted
+table macros        content kept                          content kept
+stub banks          every word-valid bit cleared, so no   unchanged
+                    word written before the reset is read
+AXI4-Lite slave     ready outputs low from the second     every channel idle, staging register
+                    ``axi_clk`` edge that sees the core   cleared; an access held for the core
+                    reset until that reset ends; an       is abandoned, and its late completion
+                    access already accepted is issued     is discarded
+                    again after the reset and completes
+core-side table     dropped                               dropped
+request
+outputs             ``trk_valid``, ``vtx_valid`` and      unchanged
+                    ``xchg_out_valid`` low, data zero
+=================== ===================================== =====================================
+
+The minimum length of ``rst_n`` is two ``clk`` cycles, so that at least one
+``axi_clk`` edge sees the core reset. The minimum length of ``axi_rst_n`` is
+two ``axi_clk`` cycles, so that the core, which samples ``axi_rst_n`` at every
+``clk`` edge through one register, sees it for at least three of its cycles.
+A single cycle at the core reset register clears every pipeline of the core,
+because every core register resets synchronously.
+
+No port accepts a transfer while the logic behind it is in reset. The stub
+and exchange streams cannot be refused, so their words are dropped during the
+core reset.
+
+2.4 Clock gates
+---------------
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``. Every gate opens while the reset of its domain is
+asserted, so that every register behind it sees its synchronous reset.
+
+3. Crossings
+============
+
+3.1 Crossing strobe and slot
+----------------------------
+
+``stub_xing`` is 1 in the first cycle of every crossing. The first strobe in a
+port cycle *S* >= *R* + 1 opens the first crossing after a reset. From then on
+``stub_xing`` must be 1 exactly every 25 cycles; an irregular strobe is
+outside this specification.
+
+Each accepted strobe opens a crossing and increments the crossing count *X*,
+which is 0 for the first crossing after a reset. The crossing's slot is
+*X* mod 16. A crossing covers its strobe cycle and the 24 cycles after it.
+
+Everything that follows is timed from the port cycle *S* of a crossing's
+strobe. The block's fixed latencies are collected below.
+
+===================================================== ==========================
+Event                                                 Cycle
+===================================================== ==========================
+own stub words of the crossing at the stub ports      *S* to *S* + 24
+the same words on ``xchg_out``                        *S* + 2 to *S* + 26
+neighbor strobe accepted for the crossing             *N* in *S* to *S* + 8
+neighbor words of the crossing                        *N* to *N* + 24
+seed entry opportunities of the crossing              *S* + 48 to *S* + 72
+track of a seed that entered in cycle *E*             *E* + 53
+vertex of pair *m* (0 to 20)                          *S* + 150 + *m*
+===================================================== ==========================
+
+3.2 Exchange output
+-------------------
+
+The exchange output forwards the block's own stub streams through one input
+and one output register. ``xchg_out_data`` in cycle *c* + 2 equals
+``stub_data`` in cycle *c* in every cycle, whatever the valid bits.
+``xchg_out_valid`` and ``xchg_out_xing`` in cycle *c* + 2 equal ``stub_valid``
+and ``stub_xing`` in cycle *c* for every *c* from the first accepted strobe on,
+and are 0 before it.
+
+4. Stub buffering
+=================
+
+4.1 Stub banks
+--------------
+
+Each station *n* has two stub banks, ``stub_own`` *n* and ``stub_nbr`` *n*, each
+a ``fakeregfile_128x64`` behind the ``stub_bank`` wrapper. A bank word holds the
+two stubs of one chamber in one crossing. The address is {slot[3:0],
+chamber[2:0]}, and the chamber of a stub is phi[11:9].
+
+The wrapper also holds a word-valid bit for each of the 128 words. The bit is
+cleared by the core reset and by the opening of the word's slot, and set by a
+write. A read of a word whose word-valid bit is 0 returns all zeros. A stub
+is therefore never read from a crossing other than the one that wrote it, and
+no power-up content is ever read as a stub.
+
+Each half of a word holds one stored stub (see the interface document). The
+first stub of a chamber in a crossing writes the whole word, its stub in the
+low half and zeros in the high half. The second writes the high half alone
+through the write mask. A chamber that already has two stubs takes no more.
+
+The opening of a slot, at the accepted strobe of its crossing, clears the
+eight word-valid bits of that slot in all eight banks. A write in the same
+cycle to that slot sets its bit.
+
+Lanes read a slot in the macro cycles *S* + 51 to *S* + 101, and the slot is
+opened again 16 crossings (400 cycles) later, so a read and a write of one word
+never meet. If they did, the read would return the old content.
+
+4.2 Own stubs
+-------------
+
+A valid own stub of station *n* in port cycle *c*, from the first accepted
+strobe on, belongs to the crossing open in cycle *c*. It is written into
+``stub_own`` *n* at its chamber, if the chamber has fewer than two stubs in
+that crossing. Otherwise it is dropped and counted in OWN_DROP. Own stubs in
+port cycles before the first accepted strobe are dropped and not counted.
+
+4.3 Neighbor stubs
+------------------
+
+The exchange input carries the neighbor wedge's own stub streams and its
+crossing strobe. A neighbor strobe in port cycle *N* is accepted when the
+latest accepted own strobe *S* satisfies 0 <= *N* - *S* <= 8 and no neighbor
+strobe has been accepted yet for that own crossing. The accepted neighbor
+crossing is filed under the own crossing's slot, and stays open for the port
+cycles *N* to *N* + 24, or until the next accepted neighbor strobe, whichever
+comes first.
+
+A valid neighbor word of station *n* in an open neighbor crossing is written
+into ``stub_nbr`` *n* as an own stub is written into ``stub_own`` *n*. Every
+valid neighbor word that is received while the core runs and is not written
+(outside an open neighbor crossing, or a third stub of a chamber) is dropped
+and counted in NBR_DROP. A neighbor strobe that is not accepted opens nothing,
+so the words that follow it are dropped and counted.
+
+The neighbor's strobe reaches the block two cycles after the neighbor's own
+strobe, through the neighbor's exchange registers, so the window of 0 to 8
+cycles allows a skew between wedges of -2 to +6 cycles.
+
+A neighbor crossing that is missing, late or cut short leaves the neighbor
+words of its slot invalid or partial, and they read as empty. The own
+crossing's seeds are issued at their fixed cycles whatever the neighbor does.
+
+5. Seeds
+========
+
+5.1 Ranking
+-----------
+
+The seeds of a crossing are the stored stubs of ``stub_own`` 4 in the
+crossing's slot, at most 16. A seed's index *i* = 2 * chamber + half (0 to 15).
+Seeds are ranked by quality, highest first, and among equal quality by lower
+index. A seed's rank (0 to 15) is its place in that order.
+
+5.2 Issue window
+----------------
+
+Lane *L* has an entry opportunity in cycle *E* when (*p*\(*E*) + *o*\(*L*)) mod 4
+= 0, where *p* is the phase of section 7 and *o*\(*L*) the lane's offset. The
+seeds of a crossing are issued in rank order, one to each entry opportunity
+of any lane in the cycles *S* + 48 to *S* + 72, earliest first. With two lanes
+there are 12 or 13 opportunities in the window. Seeds that are left at the end
+of the window are dropped and counted in SEED_DROP.
+
+A seed enters a lane as the state below, in the lane's state register in
+cycle *E*.
+
+=========== =====================================================
+Field       Value
+=========== =====================================================
+x           phi, zero-extended to 16 bits
+a           bend, sign-extended to 16 bits
+k           bend, sign-extended to 16 bits, then shifted left by 4
+hits        {h1, h2, h3} = 0
+neighbor    0
+quality     the seed's quality
+rank        the seed's rank
+slot        the crossing's slot
+=========== =====================================================
+
+The seed window of a crossing opens 48 cycles after its strobe. That covers
+the own stubs (last port cycle *S* + 24), the neighbor window (last word at
+*S* + 32) and the reading and ranking of the station 4 bank. It never waits
+for the neighbor.
+
+6. Refit lanes
+==============
+
+6.1 The step loop
+-----------------
+
+A lane is a loop of 13 register stages. A candidate passes once round the
+loop in each step, so every step takes exactly 13 cycles, and each candidate
+makes four passes. Step *s* (1 to 3) goes from station 5 - *s* to station
+4 - *s*; step 4 goes from station 1 to the beam line.
+
+The stage plan is fixed.
+
+======== ===================================================================
+Edges    Work
+======== ===================================================================
+0        state register: x, a, k, hits, neighbor, quality, rank, slot, valid
+0 to 1   curvature bin, table and stub addresses, lane request register
+1 to 5   lookup, 4 cycles (section 7)
+5 to 8   propagation with the coefficient word
+8 to 10  residuals of the four stubs, window, nearest
+10 to 13 update with the gain word, saturation, new hit pattern
+13       state register again
+======== ===================================================================
+
+A lane holds up to 13 candidates, one in each stage. The step of the
+candidate in the state register in cycle *t* is ((*p*\(*t*) + *o*\(*L*)) mod 4) + 1.
+Because 13 mod 4 = 1, a candidate that comes back after 13 cycles finds the
+next step's phase. A candidate that has finished step 4 leaves the loop as a
+track, and its place in the state register is taken by a new seed or stays
+empty.
+
+6.2 Addresses
+-------------
+
+The addresses are formed from the state register.
+
+* Curvature bin: cb = {~k[15], k[14:8]}, 8 bits.
+* Coefficient bank address: cb.
+* Gain bank address: {h3, h2, h1, cb[7:3]}, where h\ *n* is 1 if a stub of
+  station *n* was used by an earlier step of this candidate.
+* Predicted position: xp = x + a (17 bits). The predicted chamber number is
+  c = xp >>> 9. The own stub address is {slot, clamp(c, 0, 7)}, and the
+  neighbor stub address {slot, clamp(c - 8, 0, 7)}.
+
+The neighbor wedge lies at higher phi, so its positions are own positions
+plus 4096. A candidate that is predicted beyond the east border reads own
+chamber 7 and the neighbor chamber that it is predicted in. Any other
+candidate reads neighbor chamber 0. A track whose true hit lies in another
+chamber than the predicted one loses that hit, because each bank returns one
+word in a step. The prediction is exact for a candidate whose propagation
+coefficients cxa and cxk are zero.
+
+6.3 Propagation
+---------------
+
+The coefficient word C holds cxa = C[15:0], cxk = C[31:16], cak = C[47:32] and
+ckk = C[63:48]. From the state (x, a, k):
+
+* x1 = sat16(x + a + ((cxa * a) >>> 8) + ((cxk * k) >>> 8))
+* a1 = sat16(a + ((cak * k) >>> 8))
+* k1 = sat16(k + ((ckk * k) >>> 8))
+
+6.4 Stub selection
+------------------
+
+The four stub candidates j = 0 to 3 are the low and high halves of the own
+word and the low and high halves of the neighbor word. In step 4 there are
+none. A candidate is present if bit 31 of its half is 1. For a present stub:
+
+* sx = phi for own stubs and phi + 4096 for neighbor stubs.
+* rx = sx - x1 and ra = sext(bend) - a1, exactly (18 bits).
+* The stub is in the window if |rx| <= W, where W = G[63:48] unsigned.
+
+Of the stubs in the window, the one with the smallest |rx| is selected, and
+among equal |rx| the one with the lowest j.
+
+6.5 Update
+----------
+
+The gain word G holds gx = G[15:0], gk = G[47:32], ga = G[31:16] and W =
+G[63:48]. If a stub was selected, with rxs = sat16(rx) and ras = sat16(ra):
+
+* x2 = sat16(x1 + ((gx * rxs) >>> 8))
+* a2 = sat16(a1 + ((ga * ras) >>> 8))
+* k2 = sat16(k1 + ((gk * rxs) >>> 8))
+* h\ *n* of the target station is set, and the neighbor flag is set if j >= 2.
+
+If none was selected, (x2, a2, k2) = (x1, a1, k1) and the hit bit stays 0.
+
+6.6 Tracks
+----------
+
+After step 4 the state gives the track: d0 = x2, phi0 = a2 and k = k2. A seed
+that entered in cycle *E* leaves as a track on ``trk_valid`` and ``trk_data``
+in cycle *E* + 53. Lanes have distinct phases, so at most one track leaves in
+a cycle. ``trk_data`` is zero in every cycle in which ``trk_valid`` is 0.
+
+7. Lookup and the rotating slot
+===============================
+
+7.1 Phase
+---------
+
+A two-bit phase counter is cleared by the core reset and increments in every
+cycle. Its value in cycle *n* is *p*\(*n*) = (*n* - *R* - 1) mod 4.
+
+The lane offsets are listed below.
+
+====== ============ ============
+LANES  o(0), o(1)   o(2)
+====== ============ ============
+2      0, 2         (none)
+3      0, 1         2
+====== ============ ============
+
+Lanes with distinct offsets always serve distinct steps, and hence read
+distinct banks, so lookups never collide and the crossbar needs no
+arbitration.
+
+7.2 Lookup stages
+-----------------
+
+A lookup reads the four banks of one step at once: coefficient bank *s*, gain
+bank *s*, ``stub_own`` 4 - *s* and ``stub_nbr`` 4 - *s*. Step 4 reads only its
+two table banks. Station 4 banks are read by the seed scheduler alone.
+
+A lookup has four register stages and returns 256 bits.
+
+====== =========================================================================
+Edge   Register
+====== =========================================================================
+1      lane request register
+2      bank-side request register, next to the bank, from the lane that owns
+       the step in this cycle
+3      macro inputs (address, enables)
+4      bank-side return register: macro output, masked by the word-valid bit
+5      lane return register, through the crossbar multiplexer
+====== =========================================================================
+
+No stage may be added to hide a wire. The crossbar selects are functions of
+the phase alone.
+
+7.3 Table access for the AXI4-Lite slave
+----------------------------------------
+
+In every four cycles each table bank has 4 - LANES slots that no lane owns.
+Table reads and writes for the AXI4-Lite slave use only those slots. The
+table macros have no write mask, so the slave stages the low half of a word
+and writes the whole word with its high half (see the interface document).
+A lane read of a word in a macro cycle before the write returns the old word;
+one after it returns the new word. They cannot meet in one macro cycle.
+
+8. Pair unit
+============
+
+8.1 Seven best
+--------------
+
+The pair unit collects the tracks of each crossing, which leave in the cycles
+*S* + 101 to *S* + 125. It keeps the seven of largest |d0| (17 bits), and among
+equal |d0| the earlier track ranks higher. Positions 0 to 6 hold them in rank
+order; with fewer than seven tracks the last positions are empty.
+
+8.2 Pairs
+---------
+
+The 21 pairs (i, j), i < j, are numbered *m* = 0 to 20 in the order (0, 1),
+(0, 2), ..., (0, 6), (1, 2), ..., (5, 6). Pair *m* is fitted if both positions
+hold a track, and its vertex leaves in cycle *S* + 150 + *m*. A pair with an
+empty position gives no vertex. ``vtx_data`` is zero in every cycle in which
+``vtx_valid`` is 0. The next crossing's tracks are collected while a crossing
+is fitted.
+
+8.3 Vertex fit
+--------------
+
+A track is a straight line in the transverse plane near the beam, y(r) = d0 +
+phi0 * r. For a pair (i, j):
+
+* num = (d0_j - d0_i) * 256 (25 bits), den = phi0_i - phi0_j (17 bits).
+* If den = 0, the tracks are parallel: r = 0 and the parallel flag is 1.
+* Otherwise r = sat16(num / den), with the quotient truncated toward zero.
+* y = sat16(d0_i + ((phi0_i * r) >>> 8)).
+
+9. AXI4-Lite slave
+==================
+
+The slave runs on ``axi_clk`` and serves one access at a time. It holds each
+access that needs the core (a table read or a table high-half write) until
+the core acknowledges it, through a four-phase request and acknowledge pair
+between the clocks. The request stays high through a core reset, so the core
+serves it again after the reset and the access completes. The core drops a
+request that it has not finished while either reset is low. After an AXI
+reset the slave waits for the core's acknowledge to fall before it issues a
+new request, so a late completion never answers a later access.
+
+The register map, the responses and the ordering of accesses are given in the
+interface document.
+
+10. Status counters
+===================
+
+Each counter is 16 bits, cleared by the core reset.
+
+============== ====================================================== ==========
+Counter        Counts                                                 Kind
+============== ====================================================== ==========
+SEED_DROP      seeds left at the end of their window                  saturating
+OWN_DROP       own stubs beyond two in a chamber and crossing         saturating
+NBR_DROP       neighbor words received and not written                saturating
+CROSSINGS      accepted own strobes                                   wrapping
+TRACKS         tracks on the track stream                             wrapping
+============== ====================================================== ==========
+
+11. Scan
+========
+
+Every flip-flop is a scan flip-flop after the swap. The chains are stitched by
+location after a first placement, at most about 700 flip-flops a chain and
+one clock domain to a chain. ``scan_out`` is tied low in the RTL and driven by
+the chains after stitching. The shift mode runs both clocks at 100 MHz.
+
+12. Verification requirements
+=============================
+
+Assertions in the RTL check that every step takes exactly 13 cycles, from the
+state register round to the state register, and that every lookup returns in
+exactly 4 cycles, from the lane request register to the lane return register.
+A lane-level testbench measures both for every lane and every bank, and prints
+them. A fault that adds one register to the return path of the farthest bank
+must make the block testbench fail.
