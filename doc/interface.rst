@@ -118,10 +118,9 @@ Bits        Field         Meaning
 [48]        h1            a station 1 stub was used
 [49]        h2            a station 2 stub was used
 [50]        h3            a station 3 stub was used
-[54:51]     rank          the seed's rank in its crossing
-[58:55]     slot          the crossing's slot
-[62:59]     quality       the seed's quality
-[63]        neighbor      a neighbor stub was used in some step
+[55:51]     rank          the seed's rank in its crossing (0 to 31)
+[59:56]     slot          the crossing's slot
+[63:60]     quality       the seed's quality
 =========== ============= ==================================================
 
 2.5 Vertex word

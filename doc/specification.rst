@@ -12,8 +12,8 @@ mtf_refit: displaced-muon track refit
 ``mtf_refit`` refits displaced muon candidates for one 30-degree barrel wedge
 of the muon trigger processor. It is built in ASAP7 and runs at 1.0 GHz, so a
 40 MHz crossing lasts 25 cycles. Stubs of the four stations are buffered in 16
-kit SRAM macros. A seed scheduler ranks the station 4 stubs of each crossing
-and issues them as seeds to the refit lanes. Each lane walks a seed inward in
+kit SRAM macros. A seed scheduler ranks the station 4 stubs of each crossing,
+own and neighbor, and issues them as seeds to the refit lanes. Each lane walks a seed inward in
 four steps of exactly 13 cycles: to station 3, station 2, station 1 and the
 beam line. A step propagates the state with coefficients from a table,
 selects the nearest stub of the target station, and updates the state with a
@@ -171,9 +171,9 @@ own stub words of the crossing at the stub ports      *S* to *S* + 24
 the same words on ``xchg_out``                        *S* + 2 to *S* + 26
 neighbor strobe accepted for the crossing             *N* in *S* to *S* + 8
 neighbor words of the crossing                        *N* to *N* + 24
-seed entry opportunities of the crossing              *S* + 48 to *S* + 72
+seed entry opportunities of the crossing              *S* + 52 to *S* + 76
 track of a seed that entered in cycle *E*             *E* + 53
-vertex of pair *m* (0 to 20)                          *S* + 150 + *m*
+vertex of pair *m* (0 to 20)                          *S* + 154 + *m*
 ===================================================== ==========================
 
 3.2 Exchange output
@@ -212,7 +212,7 @@ The opening of a slot, at the accepted strobe of its crossing, clears the
 eight word-valid bits of that slot in all eight banks. A write in the same
 cycle to that slot sets its bit.
 
-Lanes read a slot in the macro cycles *S* + 51 to *S* + 101, and the slot is
+Lanes read a slot in the macro cycles *S* + 55 to *S* + 105, and the slot is
 opened again 16 crossings (400 cycles) later, so a read and a write of one word
 never meet. If they did, the read would return the old content.
 
@@ -257,10 +257,13 @@ crossing's seeds are issued at their fixed cycles whatever the neighbor does.
 5.1 Ranking
 -----------
 
-The seeds of a crossing are the stored stubs of ``stub_own`` 4 in the
-crossing's slot, at most 16. A seed's index *i* = 2 * chamber + half (0 to 15).
-Seeds are ranked by quality, highest first, and among equal quality by lower
-index. A seed's rank (0 to 15) is its place in that order.
+The seeds of a crossing are the stored stubs of ``stub_own`` 4 and
+``stub_nbr`` 4 in the crossing's slot, at most 32. An own seed's index is
+*i* = 2 * chamber + half (0 to 15), and a neighbor seed's *i* = 16 + 2 *
+chamber + half (16 to 31). Seeds are ranked by quality, highest first, and
+among equal quality by lower index, so an own seed goes before a neighbor
+seed of the same quality. A seed's rank (0 to 31) is its place in that
+order.
 
 5.2 Issue window
 ----------------
@@ -268,7 +271,7 @@ index. A seed's rank (0 to 15) is its place in that order.
 Lane *L* has an entry opportunity in cycle *E* when (*p*\(*E*) + *o*\(*L*)) mod 4
 = 0, where *p* is the phase of section 7 and *o*\(*L*) the lane's offset. The
 seeds of a crossing are issued in rank order, one to each entry opportunity
-of any lane in the cycles *S* + 48 to *S* + 72, earliest first. With two lanes
+of any lane in the cycles *S* + 52 to *S* + 76, earliest first. With two lanes
 there are 12 or 13 opportunities in the window. Seeds that are left at the end
 of the window are dropped and counted in SEED_DROP.
 
@@ -278,20 +281,19 @@ cycle *E*.
 =========== =====================================================
 Field       Value
 =========== =====================================================
-x           phi, zero-extended to 16 bits
+x           phi, zero-extended to 16 bits, plus 4096 for a neighbor seed
 a           bend, sign-extended to 16 bits
 k           bend, sign-extended to 16 bits, then shifted left by 4
 hits        {h1, h2, h3} = 0
-neighbor    0
 quality     the seed's quality
 rank        the seed's rank
 slot        the crossing's slot
 =========== =====================================================
 
-The seed window of a crossing opens 48 cycles after its strobe. That covers
+The seed window of a crossing opens 52 cycles after its strobe. That covers
 the own stubs (last port cycle *S* + 24), the neighbor window (last word at
-*S* + 32) and the reading and ranking of the station 4 bank. It never waits
-for the neighbor.
+*S* + 32, written by *S* + 35) and the reading and ranking of both station 4
+banks. It never waits for the neighbor.
 
 6. Refit lanes
 ==============
@@ -309,7 +311,7 @@ The stage plan is fixed.
 ======== ===================================================================
 Edges    Work
 ======== ===================================================================
-0        state register: x, a, k, hits, neighbor, quality, rank, slot, valid
+0        state register: x, a, k, hits, quality, rank, slot, valid
 0 to 1   curvature bin, table and stub addresses, lane request register
 1 to 5   lookup, 4 cycles (section 7)
 5 to 8   propagation with the coefficient word
@@ -379,7 +381,7 @@ G[63:48]. If a stub was selected, with rxs = sat16(rx) and ras = sat16(ra):
 * x2 = sat16(x1 + ((gx * rxs) >>> 8))
 * a2 = sat16(a1 + ((ga * ras) >>> 8))
 * k2 = sat16(k1 + ((gk * rxs) >>> 8))
-* h\ *n* of the target station is set, and the neighbor flag is set if j >= 2.
+* h\ *n* of the target station is set.
 
 If none was selected, (x2, a2, k2) = (x1, a1, k1) and the hit bit stays 0.
 
@@ -453,7 +455,7 @@ one after it returns the new word. They cannot meet in one macro cycle.
 --------------
 
 The pair unit collects the tracks of each crossing, which leave in the cycles
-*S* + 101 to *S* + 125. It keeps the seven of largest |d0| (17 bits), and among
+*S* + 105 to *S* + 129. It keeps the seven of largest |d0| (17 bits), and among
 equal |d0| the earlier track ranks higher. Positions 0 to 6 hold them in rank
 order; with fewer than seven tracks the last positions are empty.
 
@@ -462,7 +464,7 @@ order; with fewer than seven tracks the last positions are empty.
 
 The 21 pairs (i, j), i < j, are numbered *m* = 0 to 20 in the order (0, 1),
 (0, 2), ..., (0, 6), (1, 2), ..., (5, 6). Pair *m* is fitted if both positions
-hold a track, and its vertex leaves in cycle *S* + 150 + *m*. A pair with an
+hold a track, and its vertex leaves in cycle *S* + 154 + *m*. A pair with an
 empty position gives no vertex. ``vtx_data`` is zero in every cycle in which
 ``vtx_valid`` is 0. The next crossing's tracks are collected while a crossing
 is fitted.

@@ -64,9 +64,9 @@ def random_stub(rng, phi_low=0, phi_high=4095, bend_limit=200):
                      rng.getrandbits(6))
 
 
-def track_hits(tables, rng, phi, bend, quality, efficiency, spread):
+def track_hits(tables, rng, phi, bend, quality, efficiency, spread, neighbor=False):
     """True stub positions of a track, following the lane as if it took each hit."""
-    state = model.seed_state(model.stored_stub(stub_word(phi, bend, quality)))
+    state = model.seed_state(model.stored_stub(stub_word(phi, bend, quality)), neighbor)
     hits = []
     for step in (1, 2, 3):
         coefficient = tables(step - 1, model.curvature_bin(state.k))
@@ -138,28 +138,39 @@ class Traffic:
         self.trains.append((first, stop))
 
     def crossing(self, strobe, seeds, neighbor=None, own_last=None, neighbor_last=None, efficiency=0.88,
-                 own_noise=(1, 3), neighbor_noise=(4, 8), spread=5):
+                 own_noise=(1, 3), neighbor_noise=(4, 8), spread=5, neighbor_seeds=(), seed_noise=(1, 3)):
         rng = self.rng
         own_high = strobe + 24 if own_last is None else min(strobe + 24, own_last)
         neighbor_high = None
         if neighbor is not None:
             neighbor_high = neighbor + 24 if neighbor_last is None else min(neighbor + 24, neighbor_last)
+        else:
+            neighbor_seeds = ()
         for phi, bend, quality in seeds:
             self.put_own(4, strobe, own_high, stub_word(phi, bend, quality, rng.getrandbits(6)))
-            for station, position, bend_of_stub in track_hits(self.tables, rng, phi, bend, quality, efficiency,
-                                                              spread):
-                word = stub_word(position & 0xFFF, bend_of_stub, rng.randint(0, 15), rng.getrandbits(6))
-                if position < 4096:
-                    self.put_own(station, strobe, own_high, word)
-                elif neighbor is not None:
-                    self.put_neighbor(station, neighbor, neighbor_high, word)
+            self.hits(strobe, own_high, neighbor, neighbor_high, phi, bend, quality, efficiency, spread, False)
+        for phi, bend, quality in neighbor_seeds:
+            self.put_neighbor(4, neighbor, neighbor_high, stub_word(phi, bend, quality, rng.getrandbits(6)))
+            self.hits(strobe, own_high, neighbor, neighbor_high, phi, bend, quality, efficiency, spread, True)
         for station in (1, 2, 3):
             for _ in range(rng.randint(*own_noise)):
                 self.put_own(station, strobe, own_high, random_stub(rng))
         if neighbor is not None:
-            for station in (1, 2, 3, 4):
+            for station in (1, 2, 3):
                 for _ in range(rng.randint(*neighbor_noise)):
                     self.put_neighbor(station, neighbor, neighbor_high, random_stub(rng))
+            for _ in range(rng.randint(*seed_noise)):
+                self.put_neighbor(4, neighbor, neighbor_high, random_stub(rng, bend_limit=95))
+
+    def hits(self, strobe, own_high, neighbor, neighbor_high, phi, bend, quality, efficiency, spread, from_neighbor):
+        rng = self.rng
+        for station, position, bend_of_stub in track_hits(self.tables, rng, phi, bend, quality, efficiency, spread,
+                                                          from_neighbor):
+            word = stub_word(position & 0xFFF, bend_of_stub, rng.randint(0, 15), rng.getrandbits(6))
+            if position < 4096:
+                self.put_own(station, strobe, own_high, word)
+            elif neighbor is not None:
+                self.put_neighbor(station, neighbor, neighbor_high, word)
 
     # Resets
     def core_reset(self, first, length=2):
@@ -254,8 +265,10 @@ def build_workload(rng, tables, start, words):
     for strobe in strobes:
         neighbor = strobe + 4
         traffic.neighbor_strobes.add(neighbor)
-        seeds = choose_seeds(rng, rng.randint(13, 16), 95)
-        traffic.crossing(strobe, seeds, neighbor, efficiency=0.85, own_noise=(1, 3), neighbor_noise=(6, 10))
+        seeds = choose_seeds(rng, rng.randint(8, 12), 95)
+        neighbor_seeds = choose_seeds(rng, rng.randint(5, 8), 95)
+        traffic.crossing(strobe, seeds, neighbor, efficiency=0.85, own_noise=(1, 3), neighbor_noise=(6, 10),
+                         neighbor_seeds=neighbor_seeds, seed_noise=(0, 2))
     traffic.close(start, strobes[-1] + 180)
     for strobe in range(strobes[-1] + 25, traffic.cycles, 25):
         traffic.neighbor_strobes.add(strobe + 4)
@@ -348,16 +361,16 @@ def build_table_live(rng, tables, start, words):
             seeds = [(phi, -abs(bend), quality) for phi, bend, quality in seeds]
         else:
             seeds = choose_seeds(rng, 8, 95)
-        traffic.crossing(strobe, seeds, neighbor, efficiency=0.95)
+        traffic.crossing(strobe, seeds, neighbor, efficiency=0.95, seed_noise=(0, 0))
 
     # Both words change between crossing 0 and crossing 4
     coefficient = table_word(-60, 3, 25, 2)
     gain = table_word(250, 10, 12, 30)
     base = start
-    traffic.add(1, base + 44, table_address(*LIVE_COEFFICIENT, 0), coefficient & MASK32, exact=True)
-    traffic.add(1, base + 62, table_address(*LIVE_COEFFICIENT, 1), coefficient >> 32, exact=True)
-    traffic.add(1, base + 104, table_address(*LIVE_GAIN, 0), gain & MASK32)
-    traffic.add(1, base + 120, table_address(*LIVE_GAIN, 1), gain >> 32)
+    traffic.add(1, base + 48, table_address(*LIVE_COEFFICIENT, 0), coefficient & MASK32, exact=True)
+    traffic.add(1, base + 66, table_address(*LIVE_COEFFICIENT, 1), coefficient >> 32, exact=True)
+    traffic.add(1, base + 108, table_address(*LIVE_GAIN, 0), gain & MASK32)
+    traffic.add(1, base + 124, table_address(*LIVE_GAIN, 1), gain >> 32)
     traffic.read_word(base + 200, *LIVE_COEFFICIENT)
     traffic.read_word(base + 200, *LIVE_GAIN)
     traffic.close(start, strobes[-1] + 180)
@@ -371,8 +384,8 @@ def build_table_live(rng, tables, start, words):
 # Core reset start windows, relative to the first strobe of a segment, in
 # which no track or vertex is due in the cycle after the reset starts.
 RESET_BEND = 47
-MEDIUM = {"seeds": (3, 8, 6, 5), "crossings": 5, "window": (106, 123)}
-LONG = {"seeds": (7, 4, 6, 5, 8), "crossings": 6, "window": (137, 148)}
+MEDIUM = {"seeds": (3, 8, 6, 5), "crossings": 5, "window": (110, 124)}
+LONG = {"seeds": (7, 4, 6, 5, 8), "crossings": 6, "window": (141, 149)}
 
 
 def segment_traffic(traffic, first_strobe, geometry, reset_first, lag=3):
@@ -382,14 +395,15 @@ def segment_traffic(traffic, first_strobe, geometry, reset_first, lag=3):
     traffic.train(first_strobe, reset_first)
     for number, strobe in enumerate(strobes):
         count = geometry["seeds"][number] if number < len(geometry["seeds"]) else 0
-        seeds = choose_seeds(rng, count, RESET_BEND) if count else []
+        seeds = choose_seeds(rng, count - count // 3, RESET_BEND) if count else []
+        neighbor_seeds = choose_seeds(rng, count // 3, RESET_BEND) if count else []
         neighbor = strobe + lag
         if neighbor < reset_first - 2:
             traffic.neighbor_strobes.add(neighbor)
         else:
             neighbor = None
         traffic.crossing(strobe, seeds, neighbor, own_last=reset_first - 2, neighbor_last=reset_first - 2,
-                         own_noise=(3, 6), neighbor_noise=(4, 8))
+                         own_noise=(3, 6), neighbor_noise=(4, 8), neighbor_seeds=neighbor_seeds, seed_noise=(0, 0))
     return strobes
 
 
@@ -415,11 +429,13 @@ def tail(traffic, reset_end, seeds=(7, 7, 5, 3), lag=3, delay=3):
     traffic.neighbor_strobes.add(reset_end + 1)
     traffic.put_neighbor(2, reset_end + 1, reset_end + 1, random_stub(rng))
     traffic.put_neighbor(3, reset_end + 2, reset_end + 2, random_stub(rng))
+    traffic.put_neighbor(4, reset_end + 3, reset_end + 3, random_stub(rng))
     traffic.train(first_strobe)
     strobes = [first_strobe + 25 * number for number in range(len(seeds))]
     for strobe, count in zip(strobes, seeds):
         traffic.neighbor_strobes.add(strobe + lag)
-        traffic.crossing(strobe, choose_seeds(rng, count, RESET_BEND), strobe + lag, own_noise=(3, 6))
+        traffic.crossing(strobe, choose_seeds(rng, count, RESET_BEND), strobe + lag, own_noise=(3, 6),
+                         neighbor_seeds=choose_seeds(rng, 2, RESET_BEND), seed_noise=(0, 0))
     traffic.close(first_strobe, strobes[-1] + 180)
 
 
@@ -528,7 +544,8 @@ def build_reset_axi(rng, tables, start, words):
     for number in range(crossings):
         strobe = start + 25 * number
         traffic.neighbor_strobes.add(strobe + 3)
-        traffic.crossing(strobe, choose_seeds(rng, rng.randint(5, 9), 95), strobe + 3)
+        traffic.crossing(strobe, choose_seeds(rng, rng.randint(5, 9), 95), strobe + 3,
+                         neighbor_seeds=choose_seeds(rng, rng.randint(1, 3), 95))
     traffic.close(start, start + 25 * crossings + 180)
     return traffic
 
@@ -591,7 +608,8 @@ def build_reset_both(rng, tables, start, words):
 # --------------------------------------------------------------------------
 
 # (neighbor strobe lag or None, words): words is full, none, first, last or
-# missing (words in the window of a strobe that never comes)
+# missing (words in the window of a strobe that never comes). A full window
+# with lag 8 that runs to S + 32 ends with a station 4 word of quality 15.
 NEIGHBOR_PLAN = [
     (3, "full"), (3, "full"), (3, "full"),
     (None, "none"), (None, "none"), (None, "none"),
@@ -627,12 +645,30 @@ def build_neighbor(rng, tables, start, words):
             high = neighbor + 9
         elif mode == "last":
             low = neighbor + 13
-        seeds = choose_seeds(rng, 6, 95, phi_high=3583)
-        seeds += [(rng.randint(3750, 4095), rng.randint(20, 95), rng.randint(0, 15)) for _ in range(2)]
+        late = lag == 8 and high == strobe + 32
+        quality = (0, 14) if late else (0, 15)
+        seeds = choose_seeds(rng, 6, 95, phi_high=3583, quality=quality)
+        seeds += [(rng.randint(3750, 4095), rng.randint(20, 95), rng.randint(*quality)) for _ in range(2)]
+        neighbor_seeds = choose_seeds(rng, rng.randint(1, 3), 95, phi_low=512, quality=quality)
+        neighbor_seeds += [(rng.randint(0, 150), -rng.randint(30, 95), rng.randint(*quality))]
         if mode == "none":
             traffic.crossing(strobe, seeds, None, efficiency=0.95)
-        else:
-            traffic.crossing(strobe, seeds, low, neighbor_last=high, efficiency=0.95, neighbor_noise=(5, 9))
+            continue
+
+        # Late station 4 word: its cycle is held before the other words are placed, and its
+        # chamber is chosen after them, so that the word is stored as the last of the window
+        if late:
+            traffic.neighbor[high][4] = 0
+        traffic.crossing(strobe, seeds, low, neighbor_last=high, efficiency=0.95, neighbor_noise=(5, 9),
+                         neighbor_seeds=neighbor_seeds)
+        if late:
+            used = [model.stub_chamber(words[4]) for cycle, words in traffic.neighbor.items()
+                    if low <= cycle < high and 4 in words]
+            chamber = min(range(8), key=lambda number: (used.count(number), rng.random()))
+            phi = rng.randint(chamber * 512 + 40, chamber * 512 + 470)
+            bend = rng.randint(20, 95) * rng.choice((-1, 1))
+            traffic.neighbor[high][4] = stub_word(phi, bend, 15, rng.getrandbits(6))
+            traffic.hits(strobe, strobe + 24, low, high, phi, bend, 15, 1.0, 3, True)
     traffic.close(start, strobes[-1] + 180)
     for strobe in range(strobes[-1] + 25, traffic.cycles, 25):
         traffic.neighbor_strobes.add(strobe + 3)
@@ -687,7 +723,8 @@ def build_dense(rng, tables, start, words):
             # 16 stubs on stations 4 and 3, eight in the last eight cycles
             station_three[number] = dense_station(traffic, 3, strobe)
             dense_station(traffic, 4, strobe, bend_limit=40)
-            traffic.crossing(strobe, [], neighbor, own_noise=(1, 2), neighbor_noise=(6, 10))
+            traffic.crossing(strobe, [], neighbor, own_noise=(1, 2), neighbor_noise=(6, 10),
+                             neighbor_seeds=choose_seeds(rng, 3, 40, quality=(15, 15)))
             if number == 1:
                 # Third stub of a chamber, own and neighbor
                 for phi in (1100, 1200, 1300):
@@ -695,7 +732,8 @@ def build_dense(rng, tables, start, words):
                 for phi in (100, 200, 300):
                     traffic.put_neighbor(2, neighbor, neighbor + 24, stub_word(phi, 1, 2))
         elif number in (16, 17):
-            # Same slot again: seeds aimed at the station 3 stubs of 16 crossings ago
+            # Same slot again: seeds aimed at the station 3 stubs of 16 crossings ago, and no
+            # neighbor station 4 word, so a stale neighbor seed of quality 15 would rank first
             for _, position in rng.sample(station_three[number - 16], 10):
                 bend = rng.randint(-20, 20)
                 phi = clamp(position - bend, (position >> 9) * 512, (position >> 9) * 512 + 511)
@@ -743,25 +781,39 @@ def border_seeds(traffic, count, lost):
 def build_overflow(rng, tables, start, words):
     traffic = Traffic(rng, tables, start)
     traffic.train(start)
-    plan = ["full", "full", "empty", "one", "border", "border", "east", "east", "west", "extreme", "extreme",
-            "one", "full", "empty"]
+    plan = ["full", "equal", "empty", "one", "border", "border", "east", "east", "west", "extreme", "extreme",
+            "one neighbor", "outrank", "full", "empty"]
     strobes = [start + 25 * number for number in range(len(plan))]
     for strobe, kind in zip(strobes, plan):
         neighbor = strobe + 1
         if kind != "empty":
             traffic.neighbor_strobes.add(neighbor)
-        if kind == "full":
-            seeds = choose_seeds(rng, 16, 95, quality=(7, 8))
-            traffic.crossing(strobe, seeds, neighbor)
+        if kind in ("full", "equal"):
+            # 32 seeds, own and neighbor of equal quality
+            quality = (7, 8) if kind == "full" else (7, 7)
+            seeds = choose_seeds(rng, 16, 95, quality=quality)
+            traffic.crossing(strobe, seeds, neighbor, neighbor_seeds=choose_seeds(rng, 16, 95, quality=quality),
+                             seed_noise=(0, 0))
+        elif kind == "outrank":
+            # Neighbor seeds above every own seed, then own and neighbor seeds mixed
+            seeds = choose_seeds(rng, 16, 95, quality=(0, 11))
+            neighbor_seeds = choose_seeds(rng, 11, 95, quality=(0, 11))
+            neighbor_seeds[:5] = [(phi, bend, rng.randint(12, 15)) for phi, bend, _ in neighbor_seeds[:5]]
+            traffic.crossing(strobe, seeds, neighbor, neighbor_seeds=neighbor_seeds, seed_noise=(0, 0))
         elif kind == "one":
-            traffic.crossing(strobe, choose_seeds(rng, 1, 95), neighbor, own_noise=(0, 1))
+            traffic.crossing(strobe, choose_seeds(rng, 1, 95), neighbor, own_noise=(0, 1), seed_noise=(0, 0))
+        elif kind == "one neighbor":
+            traffic.crossing(strobe, [], neighbor, own_noise=(0, 1), neighbor_seeds=choose_seeds(rng, 1, 95),
+                             seed_noise=(0, 0))
         elif kind == "border":
             seeds = border_seeds(traffic, 3, True) + border_seeds(traffic, 2, False)
             traffic.crossing(strobe, seeds, neighbor, efficiency=1.0, spread=2, own_noise=(0, 1))
         elif kind == "east":
             seeds = [(rng.randint(3900, 4095), rng.randint(30, 95), rng.randint(0, 15)) for _ in range(2)]
             seeds += choose_seeds(rng, 3, 95, phi_high=3583)
-            traffic.crossing(strobe, seeds, neighbor, efficiency=1.0, spread=3, neighbor_noise=(6, 10))
+            neighbor_seeds = [(rng.randint(0, 150), -rng.randint(30, 95), rng.randint(0, 15)) for _ in range(2)]
+            traffic.crossing(strobe, seeds, neighbor, efficiency=1.0, spread=3, neighbor_noise=(6, 10),
+                             neighbor_seeds=neighbor_seeds)
         elif kind == "west":
             seeds = [(rng.randint(0, 60), -rng.randint(60, 95), rng.randint(0, 15)) for _ in range(2)]
             seeds += [(rng.randint(600, 800), rng.randint(-95, 95), rng.randint(0, 15))]
@@ -807,7 +859,7 @@ def preload_operations(words):
     return operations
 
 
-def generate(name, number, builder, tables, residue, lanes):
+def generate(root, name, number, builder, tables, residue, lanes):
     seed = 7919 * number
 
     # Discovery run: table words that lanes read
@@ -850,7 +902,7 @@ def generate(name, number, builder, tables, residue, lanes):
             raise model.ModelError(f"workload gives {rate} tracks per 1000 cycles")
         result.statistics["tracks per 1000 cycles"] = rate
 
-    write_case(name, number, stimulus, operations, result, window, deadline)
+    write_case(root, name, number, stimulus, operations, result, window, deadline)
     return result, len(preload), stimulus.cycles, deadline
 
 
@@ -861,8 +913,8 @@ def write_file(folder, name, lines, comment):
             handle.write(f"{line}\n")
 
 
-def write_case(name, number, stimulus, operations, result, window, deadline):
-    folder = os.path.join(CASES, name)
+def write_case(root, name, number, stimulus, operations, result, window, deadline):
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     write_file(folder, "stim.hex", (stimulus.line(cycle) for cycle in range(stimulus.cycles)),
                "{axi_rst_n, rst_n, stub_xing, stub_valid, stub_data, xchg_in_xing, xchg_in_valid, xchg_in_data}")
@@ -884,12 +936,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--folder", default=CASES, help="folder that receives the case folders")
     arguments = parser.parse_args()
     selected = [case for case in CASE_LIST if not arguments.cases or case[0] in arguments.cases]
     total = 0
     print(f"{'case':12} {'cycles':>7} {'preload':>8} {'deadline':>8} {'tracks':>7} {'vertices':>8} {'ops':>6}")
     for name, number, builder, tables, residue in selected:
-        result, preload, cycles, deadline = generate(name, number, builder, tables, residue, arguments.lanes)
+        result, preload, cycles, deadline = generate(arguments.folder, name, number, builder, tables, residue,
+                                                     arguments.lanes)
         total += cycles
         print(f"{name:12} {cycles:7} {preload:8} {deadline:8} {len(result.tracks):7} {len(result.vertices):8} "
               f"{len(result.operations):6}  {result.counters}")

@@ -119,12 +119,11 @@ class LaneState:
     a: int
     k: int
     hits: int = 0
-    neighbor: int = 0
 
 
-def seed_state(stored):
+def seed_state(stored, neighbor=False):
     bend = stub_bend(stored)
-    return LaneState(x=stub_phi(stored), a=bend, k=bend * 16)
+    return LaneState(x=stub_phi(stored) + (4096 if neighbor else 0), a=bend, k=bend * 16)
 
 
 def curvature_bin(k):
@@ -171,7 +170,7 @@ def refit_step(state, step, coefficient, gain, own_word, neighbor_word):
     if step <= 3:
         chosen = select_stub(x1, a1, own_word, neighbor_word, window)
     if chosen is None:
-        return LaneState(x1, a1, k1, state.hits, state.neighbor), None
+        return LaneState(x1, a1, k1, state.hits), None
     index, residual_x, residual_a = chosen
     rxs = sat16(residual_x)
     ras = sat16(residual_a)
@@ -180,13 +179,42 @@ def refit_step(state, step, coefficient, gain, own_word, neighbor_word):
     k2 = sat16(k1 + ((gk * rxs) >> 8))
     station = 4 - step
     hits = state.hits | (1 << (station - 1))
-    neighbor = state.neighbor | (1 if index >= 2 else 0)
-    return LaneState(x2, a2, k2, hits, neighbor), index
+    return LaneState(x2, a2, k2, hits), index
 
 
 def track_word(state, rank, slot, quality):
     return ((state.x & 0xFFFF) | ((state.k & 0xFFFF) << 16) | ((state.a & 0xFFFF) << 32)
-            | (state.hits << 48) | (rank << 51) | (slot << 55) | (quality << 59) | (state.neighbor << 63))
+            | (state.hits << 48) | (rank << 51) | (slot << 56) | (quality << 60))
+
+
+# --------------------------------------------------------------------------
+# Seed ranking and issue window
+# --------------------------------------------------------------------------
+
+SEED_WINDOW = (52, 76)
+
+
+def rank_order(own_words, neighbor_words):
+    """Stored station 4 stubs of a crossing as (index, stub, neighbor), in rank order."""
+    seeds = []
+    for base, words, neighbor in ((0, own_words, False), (16, neighbor_words, True)):
+        for chamber, word in enumerate(words):
+            for half in range(2):
+                stub = (word >> (32 * half)) & MASK32
+                if stub >> 31:
+                    seeds.append((base + 2 * chamber + half, stub, neighbor))
+    seeds.sort(key=lambda seed: (-stub_quality(seed[1]), seed[0]))
+    return seeds
+
+
+def entry_opportunities(strobe, reset_end, offsets):
+    """Entry opportunities (cycle, lane) of a crossing's seed window, earliest first."""
+    opportunities = []
+    for entry in range(strobe + SEED_WINDOW[0], strobe + SEED_WINDOW[1] + 1):
+        for lane, offset in enumerate(offsets):
+            if ((entry - reset_end - 1) % 4 + offset) % 4 == 0:
+                opportunities.append((entry, lane))
+    return opportunities
 
 
 # --------------------------------------------------------------------------
@@ -702,8 +730,8 @@ class RefitModel:
                 self.counters.event("RUNNING", cycle + 1, cycle + 5)
             self.running = True
             self.exchange_open = True
-            self.schedule(cycle + 47, 1, "rank", crossing)
-            self.schedule(cycle + 126, 4, "pairs", crossing)
+            self.schedule(cycle + SEED_WINDOW[0] - 1, 1, "rank", crossing)
+            self.schedule(cycle + SEED_WINDOW[1] + 54, 4, "pairs", crossing)
             self.statistics["crossings"] += 1
         elif self.latest is not None and cycle == self.latest.strobe + 25:
             raise ModelError(f"missing strobe in cycle {cycle}")
@@ -755,30 +783,25 @@ class RefitModel:
     # ----------------------------------------------------------------------
 
     def rank_seeds(self, cycle, crossing):
-        seeds = []
-        for chamber in range(8):
-            word = self.own_banks[4].read(crossing.slot, chamber, cycle)
-            for half in range(2):
-                stub = (word >> (32 * half)) & MASK32
-                if stub >> 31:
-                    seeds.append((2 * chamber + half, stub))
-        seeds.sort(key=lambda seed: (-stub_quality(seed[1]), seed[0]))
-        opportunities = []
-        for entry in range(crossing.strobe + 48, crossing.strobe + 73):
-            for lane, offset in enumerate(self.offsets):
-                if (self.phase(entry) + offset) % 4 == 0:
-                    opportunities.append((entry, lane))
-        for rank, (index, stub) in enumerate(seeds):
+        own_words = [self.own_banks[4].read(crossing.slot, chamber, cycle) for chamber in range(8)]
+        neighbor_words = [self.neighbor_banks[4].read(crossing.slot, chamber, cycle) for chamber in range(8)]
+        seeds = rank_order(own_words, neighbor_words)
+        opportunities = entry_opportunities(crossing.strobe, self.reset_end, self.offsets)
+        for rank, (index, stub, neighbor) in enumerate(seeds):
             if rank >= len(opportunities):
                 break
             entry, lane = opportunities[rank]
-            candidate = Candidate(crossing, lane, entry, seed_state(stub), stub_quality(stub), rank)
+            candidate = Candidate(crossing, lane, entry, seed_state(stub, neighbor), stub_quality(stub), rank)
             self.schedule(entry + 3, 0, "step", (candidate, 1))
+            if neighbor:
+                self.statistics["neighbor seeds issued"] += 1
         dropped = len(seeds) - len(opportunities)
         if dropped > 0:
-            self.counters.event("SEED_DROP", crossing.strobe + 48, crossing.strobe + 90, dropped)
+            self.counters.event("SEED_DROP", crossing.strobe + SEED_WINDOW[0], crossing.strobe + SEED_WINDOW[1] + 18,
+                                dropped)
             self.statistics["seeds dropped"] += dropped
         self.statistics["seeds"] += len(seeds)
+        self.statistics["neighbor seeds"] += sum(1 for seed in seeds if seed[2])
 
     # ----------------------------------------------------------------------
     # Refit lanes: the 13-cycle step loop
@@ -830,7 +853,7 @@ class RefitModel:
             radius, position, parallel = vertex_fit(best[first], best[second])
             quality = best[first].quality + best[second].quality
             word = vertex_word(radius, position, first, second, crossing.slot, parallel, quality)
-            self.schedule(crossing.strobe + 150 + number, 3, "vertex", word)
+            self.schedule(crossing.strobe + 154 + number, 3, "vertex", word)
             if parallel:
                 self.statistics["parallel pairs"] += 1
 

@@ -9,8 +9,10 @@ module axi_regs #(
   input  logic        axi_rst_n,
   input  logic        scan_en,
   input  logic        core_resetn,
-
+  // AXI4-Lite slave; address bits 1 and 0 are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] s_axi_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [31:0] s_axi_wdata,
@@ -20,14 +22,16 @@ module axi_regs #(
   output logic [1:0]  s_axi_bresp,
   output logic        s_axi_bvalid,
   input  logic        s_axi_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] s_axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        s_axi_arvalid,
   output logic        s_axi_arready,
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
-
+  // Table access through the core
   output logic        tbl_req,
   output logic        tbl_write,
   output logic [2:0]  tbl_bank,
@@ -35,7 +39,7 @@ module axi_regs #(
   output logic [63:0] tbl_wdata,
   input  logic        tbl_ack,
   input  logic [63:0] tbl_rdata,
-
+  // Status from the core
   input  logic        running,
   input  logic [15:0] seed_drop_count,
   input  logic [15:0] own_drop_count,
@@ -44,190 +48,167 @@ module axi_regs #(
   input  logic [15:0] tracks_count
 );
 
-  localparam logic [1:0]  RESP_OKAY   = 2'b00;
-  localparam logic [1:0]  RESP_SLVERR = 2'b10;
-  localparam logic [31:0] BLOCK_ID    = 32'h4D544631;
+  localparam logic [31:0] ID_VALUE = 32'h4D544631;
+  localparam logic [1:0]  OKAY     = 2'b00;
+  localparam logic [1:0]  SLVERR   = 2'b10;
 
   typedef enum logic [2:0] {
     IDLE,
-    DECODE,
-    CORE_WAIT_FREE,
-    CORE_WAIT_ACK,
+    ACCEPT,
+    EXECUTE,
+    WAIT_ACK,
     RESPOND
   } state_t;
 
-  state_t      state;
-  logic        write_ready;
-  logic        read_ready;
-  logic        core_hold;
-  logic        is_write;
-  logic [15:0] address;
-  logic [31:0] write_data;
-  logic [3:0]  write_strobe;
-  logic [31:0] staging;
-  logic        request;
-  logic        response_valid;
-  logic [1:0]  response;
-  logic [31:0] read_data;
+  state_t state;
 
-  logic        write_accept;
-  logic        read_accept;
-  logic        table_space;
-  logic        register_space;
-  logic        full_strobe;
-  logic        high_half;
-  logic        needs_core;
-  logic [31:0] register_value;
-  logic        response_done;
-  logic        staging_load;
-  logic        staging_clk;
+  logic        access_write;
+  logic        access_presented;
   logic        access_load;
+  logic        access_enable;
   logic        access_clk;
-  logic        read_data_load;
-  logic        read_data_clk;
+  logic [15:2] access_address;
+  logic [31:0] access_data;
+  logic        access_strobes_full;
+
+  logic        register_space;
+  logic        table_space;
+  logic        high_half;
+  logic        core_access;
+  logic [31:0] register_value;
+
+  logic        staging_load;
+  logic        staging_enable;
+  logic        staging_clk;
+  logic [31:0] staging;
+
+  logic        read_done;
+  logic        rdata_load;
+  logic        rdata_enable;
+  logic        rdata_clk;
+  logic [31:0] rdata_next;
 
   // ==========================================================================
-  // Handshakes
+  // Decode of the accepted access
   // ==========================================================================
 
-  assign write_accept  = write_ready && s_axi_awvalid && s_axi_wvalid;
-  assign read_accept   = read_ready && s_axi_arvalid;
-  assign response_done = response_valid && (is_write ? s_axi_bready : s_axi_rready);
-
-  // The core reset is seen at one edge, and ready is low from the next one.
-  always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
-      core_hold <= 1'b0;
-    end else begin
-      core_hold <= !core_resetn;
-    end
-  end
-
-  // Ready rises for one cycle once valid is seen, so every output is a
-  // register. A write is taken before a read offered in the same cycle.
-  always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
-      write_ready <= 1'b0;
-      read_ready  <= 1'b0;
-    end else begin
-      write_ready <= (state == IDLE) && !write_ready && !read_ready && !core_hold
-                     && s_axi_awvalid && s_axi_wvalid;
-      read_ready  <= (state == IDLE) && !write_ready && !read_ready && !core_hold
-                     && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
-    end
-  end
-
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
-  assign s_axi_arready = read_ready;
-
-  // ==========================================================================
-  // Accepted access
-  // ==========================================================================
-
-  assign access_load = write_accept || read_accept || !axi_rst_n;
-
-  clock_gate u_access_gate (
-    .clk         (axi_clk),
-    .enable      (access_load),
-    .test_enable (scan_en),
-    .gated_clk   (access_clk)
-  );
-
-  always_ff @(posedge access_clk) begin
-    if (!axi_rst_n) begin
-      is_write     <= 1'b0;
-      address      <= '0;
-      write_data   <= '0;
-      write_strobe <= '0;
-    end else if (write_accept) begin
-      is_write     <= 1'b1;
-      address      <= s_axi_awaddr;
-      write_data   <= s_axi_wdata;
-      write_strobe <= s_axi_wstrb;
-    end else begin
-      is_write     <= 1'b0;
-      address      <= s_axi_araddr;
-      write_data   <= write_data;
-      write_strobe <= write_strobe;
-    end
-  end
-
-  // ==========================================================================
-  // Decode
-  // ==========================================================================
-
-  assign table_space    = address[15:14] == 2'b10;
-  assign register_space = address[15:5] == '0;
-  assign full_strobe    = write_strobe == 4'hF;
-  assign high_half      = address[2];
-  assign needs_core     = table_space && (!is_write || (full_strobe && high_half));
+  assign register_space = (access_address[15:5] == 11'd0);
+  assign table_space = (access_address[15:14] == 2'b10);
+  assign high_half = access_address[2];
+  assign core_access = table_space && (access_write ? (access_strobes_full && high_half) : 1'b1);
 
   always_comb begin
-    case (address[4:2])
-      3'd0:    register_value = BLOCK_ID;
-      3'd1:    register_value = {24'b0, 4'(LANES), 3'b0, running};
-      3'd2:    register_value = {16'b0, seed_drop_count};
-      3'd3:    register_value = {16'b0, own_drop_count};
-      3'd4:    register_value = {16'b0, nbr_drop_count};
-      3'd5:    register_value = {16'b0, crossings_count};
-      3'd6:    register_value = {16'b0, tracks_count};
-      default: register_value = '0;
+    case (access_address[4:2])
+      3'd0:    register_value = ID_VALUE;
+      3'd1:    register_value = {24'd0, 4'(LANES), 3'd0, running};
+      3'd2:    register_value = {16'd0, seed_drop_count};
+      3'd3:    register_value = {16'd0, own_drop_count};
+      3'd4:    register_value = {16'd0, nbr_drop_count};
+      3'd5:    register_value = {16'd0, crossings_count};
+      3'd6:    register_value = {16'd0, tracks_count};
+      default: register_value = 32'd0;
     endcase
   end
+
+  assign tbl_write = access_write;
+  assign tbl_bank = access_address[13:11];
+  assign tbl_word = access_address[10:3];
+  assign tbl_wdata = {access_data, staging};
 
   // ==========================================================================
   // Access sequence
   // ==========================================================================
 
-  // A core request is raised only once the acknowledge of an earlier one has
-  // fallen, so a completion that outlives an AXI reset answers nothing.
+  // Ready rises only after a valid has been seen, so a write and a read that
+  // arrive together are ordered here, write first. A core reset seen at an
+  // edge keeps the ready outputs low from that edge, which the master sees
+  // at the next one. The accepted access is held through a core reset, and
+  // its request stays high until the core acknowledges it.
+  assign access_presented = access_write ? (s_axi_awvalid && s_axi_wvalid) : s_axi_arvalid;
+  assign access_load = (state == ACCEPT) && access_presented;
+  assign read_done = (state == WAIT_ACK) && tbl_ack && !access_write;
+
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      state          <= IDLE;
-      request        <= 1'b0;
-      response_valid <= 1'b0;
-      response       <= RESP_OKAY;
+      state <= IDLE;
+      access_write <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= OKAY;
+      tbl_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (write_accept || read_accept) begin
-            state <= DECODE;
+          if (core_resetn && s_axi_awvalid && s_axi_wvalid) begin
+            access_write <= 1'b1;
+            s_axi_awready <= 1'b1;
+            s_axi_wready <= 1'b1;
+            state <= ACCEPT;
+          end else if (core_resetn && s_axi_arvalid) begin
+            access_write <= 1'b0;
+            s_axi_arready <= 1'b1;
+            state <= ACCEPT;
           end
         end
-        DECODE: begin
-          if (needs_core) begin
-            state <= CORE_WAIT_FREE;
-          end else begin
-            state          <= RESPOND;
-            response_valid <= 1'b1;
-            if (is_write) begin
-              response <= (table_space && full_strobe) ? RESP_OKAY : RESP_SLVERR;
-            end else begin
-              response <= register_space ? RESP_OKAY : RESP_SLVERR;
+
+        ACCEPT: begin
+          if (access_presented) begin
+            s_axi_awready <= 1'b0;
+            s_axi_wready <= 1'b0;
+            s_axi_arready <= 1'b0;
+            state <= EXECUTE;
+          end else if (!core_resetn) begin
+            s_axi_awready <= 1'b0;
+            s_axi_wready <= 1'b0;
+            s_axi_arready <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        // A request waits for the acknowledge of the one before to fall
+        EXECUTE: begin
+          if (core_access) begin
+            if (!tbl_ack) begin
+              tbl_req <= 1'b1;
+              state <= WAIT_ACK;
             end
+          end else if (access_write) begin
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= (table_space && access_strobes_full) ? OKAY : SLVERR;
+            state <= RESPOND;
+          end else begin
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= register_space ? OKAY : SLVERR;
+            state <= RESPOND;
           end
         end
-        CORE_WAIT_FREE: begin
-          if (!tbl_ack) begin
-            state   <= CORE_WAIT_ACK;
-            request <= 1'b1;
-          end
-        end
-        CORE_WAIT_ACK: begin
+
+        WAIT_ACK: begin
           if (tbl_ack) begin
-            state          <= RESPOND;
-            request        <= 1'b0;
-            response_valid <= 1'b1;
-            response       <= RESP_OKAY;
+            tbl_req <= 1'b0;
+            if (access_write) begin
+              s_axi_bvalid <= 1'b1;
+              s_axi_bresp <= OKAY;
+            end else begin
+              s_axi_rvalid <= 1'b1;
+              s_axi_rresp <= OKAY;
+            end
+            state <= RESPOND;
           end
         end
+
         RESPOND: begin
-          if (response_done) begin
-            state          <= IDLE;
-            response_valid <= 1'b0;
+          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+            s_axi_bvalid <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+            state <= IDLE;
           end
         end
+
         default: begin
           state <= IDLE;
         end
@@ -236,15 +217,42 @@ module axi_regs #(
   end
 
   // ==========================================================================
-  // Staging register and read data
+  // Access registers
   // ==========================================================================
 
-  assign staging_load = (state == DECODE && is_write && table_space && full_strobe && !high_half)
-                        || !axi_rst_n;
+  // Cleared by the AXI reset, so the request fields are never unknown
+  assign access_enable = access_load || !axi_rst_n;
+
+  clock_gate u_access_gate (
+    .clk         (axi_clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!axi_rst_n) begin
+      access_address <= '0;
+      access_data <= '0;
+      access_strobes_full <= 1'b0;
+    end else begin
+      access_address <= access_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+      access_data <= s_axi_wdata;
+      access_strobes_full <= (s_axi_wstrb == 4'hF);
+    end
+  end
+
+  // ==========================================================================
+  // Staging register
+  // ==========================================================================
+
+  assign staging_load = (state == EXECUTE) && access_write && table_space
+                        && access_strobes_full && !high_half;
+  assign staging_enable = staging_load || !axi_rst_n;
 
   clock_gate u_staging_gate (
     .clk         (axi_clk),
-    .enable      (staging_load),
+    .enable      (staging_enable),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
@@ -253,45 +261,42 @@ module axi_regs #(
     if (!axi_rst_n) begin
       staging <= '0;
     end else begin
-      staging <= write_data;
+      staging <= access_data;
     end
   end
 
-  assign read_data_load = (state == DECODE && !is_write && !needs_core)
-                          || (state == CORE_WAIT_ACK && tbl_ack && !is_write)
-                          || !axi_rst_n;
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
 
-  clock_gate u_read_data_gate (
+  // Counters come straight from the core, whose clock edges coincide with
+  // these, so the read takes them in one timed path.
+  assign rdata_load = read_done || ((state == EXECUTE) && !access_write && !table_space);
+  assign rdata_enable = rdata_load || !axi_rst_n;
+
+  always_comb begin
+    if (state == WAIT_ACK) begin
+      rdata_next = high_half ? tbl_rdata[63:32] : tbl_rdata[31:0];
+    end else if (register_space) begin
+      rdata_next = register_value;
+    end else begin
+      rdata_next = 32'd0;
+    end
+  end
+
+  clock_gate u_rdata_gate (
     .clk         (axi_clk),
-    .enable      (read_data_load),
+    .enable      (rdata_enable),
     .test_enable (scan_en),
-    .gated_clk   (read_data_clk)
+    .gated_clk   (rdata_clk)
   );
 
-  always_ff @(posedge read_data_clk) begin
+  always_ff @(posedge rdata_clk) begin
     if (!axi_rst_n) begin
-      read_data <= '0;
-    end else if (state == CORE_WAIT_ACK) begin
-      read_data <= high_half ? tbl_rdata[63:32] : tbl_rdata[31:0];
+      s_axi_rdata <= '0;
     end else begin
-      read_data <= register_space ? register_value : '0;
+      s_axi_rdata <= rdata_next;
     end
   end
-
-  // ==========================================================================
-  // Outputs
-  // ==========================================================================
-
-  assign s_axi_bvalid = response_valid && is_write;
-  assign s_axi_bresp  = response;
-  assign s_axi_rvalid = response_valid && !is_write;
-  assign s_axi_rresp  = response;
-  assign s_axi_rdata  = read_data;
-
-  assign tbl_req   = request;
-  assign tbl_write = is_write;
-  assign tbl_bank  = address[13:11];
-  assign tbl_word  = address[10:3];
-  assign tbl_wdata = {write_data, staging};
 
 endmodule

@@ -46,7 +46,9 @@ module mtf_refit #(
   input  logic                   s_axi_rready,
 
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
@@ -133,8 +135,8 @@ module mtf_refit #(
   // Stub banks
   // --------------------------------------------------------------------------
 
-  // Read ports: stations 1 to 3 belong to the crossbar, station 4 own to the
-  // seed scheduler. Station 4 neighbor words are written but never read.
+  // Read ports: stations 1 to 3 belong to the crossbar, station 4 own and
+  // neighbor to the seed scheduler.
   logic [3:0]        own_rd_en;
   logic [3:0][6:0]   own_rd_addr;
   logic [3:0][63:0]  own_rd_data;
@@ -253,9 +255,6 @@ module mtf_refit #(
     .rd_addr     (nbr_rd_addr[3]),
     .rd_data     (nbr_rd_data[3])
   );
-
-  assign nbr_rd_en[3]   = 1'b0;
-  assign nbr_rd_addr[3] = '0;
 
   // --------------------------------------------------------------------------
   // Table banks
@@ -419,7 +418,7 @@ module mtf_refit #(
   logic [15:0]       seed_a;
   logic [15:0]       seed_k;
   logic [3:0]        seed_quality;
-  logic [3:0]        seed_rank;
+  logic [4:0]        seed_rank;
   logic [3:0]        seed_slot;
   logic [15:0]       seed_drop_count;
 
@@ -436,6 +435,9 @@ module mtf_refit #(
     .s4_rd_en        (own_rd_en[3]),
     .s4_rd_addr      (own_rd_addr[3]),
     .s4_rd_data      (own_rd_data[3]),
+    .s4_nbr_rd_en    (nbr_rd_en[3]),
+    .s4_nbr_rd_addr  (nbr_rd_addr[3]),
+    .s4_nbr_rd_data  (nbr_rd_data[3]),
     .seed_load       (seed_load),
     .seed_x          (seed_x),
     .seed_a          (seed_a),

@@ -23,16 +23,15 @@ module pair_unit (
 
   // Cycles counted from the strobe S of the crossing. The feed carries a
   // track in the cycle in which it is on trk_valid, so the first track of a
-  // crossing reaches the feed at S + 101. The pipeline accepts a feed up to
+  // crossing reaches the feed at S + 105. The pipeline accepts a feed up to
   // four cycles earlier.
-  localparam int FEED_FIRST   = 101;
+  localparam int FEED_FIRST   = 105;
   localparam int FEED_STAGES  = 2;
   localparam int CLOSE_CYCLE  = FEED_FIRST + 25 + FEED_STAGES;
-  localparam int VERTEX_FIRST = 150;
+  localparam int VERTEX_FIRST = 154;
   localparam int FIT_STAGES   = 20;
   localparam int SELECT_CYCLE = VERTEX_FIRST - FIT_STAGES - 1;
   localparam int FINISH_CYCLE = VERTEX_FIRST - 7;
-  localparam int PAIRS        = 21;
 
   // A flag register that is high in cycle S + n decodes the timer of cycle
   // S + n - 1, which reads (n - 2) mod 25.
@@ -42,7 +41,6 @@ module pair_unit (
 
   localparam logic [4:0] CLOSE_TIMER       = timer_before(CLOSE_CYCLE);
   localparam logic [4:0] SELECT_TIMER      = timer_before(SELECT_CYCLE);
-  localparam logic [4:0] SELECT_LAST_TIMER = timer_before(SELECT_CYCLE + PAIRS - 1);
   localparam logic [4:0] FINISH_TIMER      = timer_before(FINISH_CYCLE);
 
   logic close;
@@ -59,7 +57,11 @@ module pair_unit (
     end else begin
       close <= running && (xing_timer == CLOSE_TIMER);
       finish_load <= running && (xing_timer == FINISH_TIMER);
-      select_live <= running && (xing_timer >= SELECT_TIMER) && (xing_timer <= SELECT_LAST_TIMER);
+      if (running && (xing_timer == SELECT_TIMER)) begin
+        select_live <= 1'b1;
+      end else if ((select_first == 3'd5) && (select_second == 3'd6)) begin
+        select_live <= 1'b0;
+      end
     end
   end
 
@@ -100,8 +102,8 @@ module pair_unit (
   always_ff @(posedge clk) begin
     track_d0 <= feed_word[15:0];
     track_phi0 <= feed_word[47:32];
-    track_quality <= feed_word[62:59];
-    track_slot <= feed_word[58:55];
+    track_quality <= feed_word[63:60];
+    track_slot <= feed_word[59:56];
   end
 
   logic [6:0]       rank_valid;

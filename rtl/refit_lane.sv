@@ -15,7 +15,7 @@ module refit_lane #(
   input  logic [15:0] seed_a,
   input  logic [15:0] seed_k,
   input  logic [3:0]  seed_quality,
-  input  logic [3:0]  seed_rank,
+  input  logic [4:0]  seed_rank,
   input  logic [3:0]  seed_slot,
 
   output logic        req_valid,
@@ -45,9 +45,8 @@ module refit_lane #(
   typedef struct packed {
     logic [1:0] step;
     logic [2:0] hits;
-    logic       neighbor;
     logic [3:0] quality;
-    logic [3:0] rank;
+    logic [4:0] rank;
     logic [3:0] slot;
   } tags_t;
 
@@ -153,25 +152,23 @@ module refit_lane #(
 
   always_ff @(posedge state_clk) begin
     if (seed_load) begin
-      state.x             <= seed_x;
-      state.a             <= seed_a;
-      state.k             <= seed_k;
-      state.tags.step     <= 2'd0;
-      state.tags.hits     <= 3'b000;
-      state.tags.neighbor <= 1'b0;
-      state.tags.quality  <= seed_quality;
-      state.tags.rank     <= seed_rank;
-      state.tags.slot     <= seed_slot;
+      state.x            <= seed_x;
+      state.a            <= seed_a;
+      state.k            <= seed_k;
+      state.tags.step    <= 2'd0;
+      state.tags.hits    <= 3'b000;
+      state.tags.quality <= seed_quality;
+      state.tags.rank    <= seed_rank;
+      state.tags.slot    <= seed_slot;
     end else begin
-      state.x             <= update_x;
-      state.a             <= update_a;
-      state.k             <= update_k;
-      state.tags.step     <= stage12.tags.step + 2'd1;
-      state.tags.hits     <= stage12.tags.hits;
-      state.tags.neighbor <= stage12.tags.neighbor;
-      state.tags.quality  <= stage12.tags.quality;
-      state.tags.rank     <= stage12.tags.rank;
-      state.tags.slot     <= stage12.tags.slot;
+      state.x            <= update_x;
+      state.a            <= update_a;
+      state.k            <= update_k;
+      state.tags.step    <= stage12.tags.step + 2'd1;
+      state.tags.hits    <= stage12.tags.hits;
+      state.tags.quality <= stage12.tags.quality;
+      state.tags.rank    <= stage12.tags.rank;
+      state.tags.slot    <= stage12.tags.slot;
     end
   end
 
@@ -445,7 +442,6 @@ module refit_lane #(
   logic signed [15:0] stage10_residual_x;
   logic signed [15:0] stage10_residual_a;
   logic               stage10_selected;
-  logic               stage10_neighbor;
 
   always_ff @(posedge stage_clk[10]) begin
     stage10            <= stage9;
@@ -453,7 +449,6 @@ module refit_lane #(
     stage10_residual_x <= selected_x;
     stage10_residual_a <= selected_a;
     stage10_selected   <= |nearest;
-    stage10_neighbor   <= nearest[2] || nearest[3];
   end
 
   // ==========================================================================
@@ -495,9 +490,8 @@ module refit_lane #(
   assign target_hit = 3'b100 >> stage10.tags.step;
 
   always_ff @(posedge stage_clk[11]) begin
-    stage11               <= stage10;
-    stage11.tags.hits     <= stage10.tags.hits | (stage10_selected ? target_hit : 3'b000);
-    stage11.tags.neighbor <= stage10.tags.neighbor || stage10_neighbor;
+    stage11           <= stage10;
+    stage11.tags.hits <= stage10.tags.hits | (stage10_selected ? target_hit : 3'b000);
   end
 
   always_ff @(posedge stage_clk[12]) begin
@@ -521,8 +515,8 @@ module refit_lane #(
   end
 
   always_ff @(posedge track_clk) begin
-    trk_word <= {stage12.tags.neighbor, stage12.tags.quality, stage12.tags.slot, stage12.tags.rank,
-                 stage12.tags.hits, update_a, update_k, update_x};
+    trk_word <= {stage12.tags.quality, stage12.tags.slot, stage12.tags.rank, stage12.tags.hits,
+                 update_a, update_k, update_x};
   end
 
   // ==========================================================================
