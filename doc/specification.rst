@@ -385,6 +385,12 @@ G[63:48]. If a stub was selected, with rxs = sat16(rx) and ras = sat16(ra):
 
 If none was selected, (x2, a2, k2) = (x1, a1, k1) and the hit bit stays 0.
 
+Step 4 has no stubs. Its gain word gives the beam-line correction, which
+depends on the hit pattern and the curvature bin through the gain address.
+The update above is applied with rxs = ras = k1, so x2 = sat16(x1 + ((gx *
+k1) >>> 8)), a2 = sat16(a1 + ((ga * k1) >>> 8)) and k2 = sat16(k1 + ((gk *
+k1) >>> 8)). W is not used in step 4, and no hit bit changes.
+
 6.6 Tracks
 ----------
 

@@ -91,9 +91,12 @@ own = own_pair(stub_word(4040, 511, 5), None)
 new_state, chosen = refit_step(state, 1, 0, gain, own, 0)
 expect("update with saturation", (new_state, chosen), (LaneState(4040, 32767, 2080, 0b100), 0))
 
-# Step 4 has no stub candidates
+# Step 4 has no stub candidates; its gains scale k1 for the beam-line correction
+# x2 = 4050 + (256 * 800 >>> 8) = 4850
+# a2 = 50 + (32767 * 800 >>> 8) = 102446, saturated to 32767
+# k2 = 800 + (-32768 * 800 >>> 8) = -101600, saturated to -32768
 new_state, chosen = refit_step(state, 4, 0, gain, own, 0)
-expect("step 4 selects nothing", (new_state, chosen), (LaneState(4050, 50, 800, 0), None))
+expect("step 4 beam-line correction", (new_state, chosen), (LaneState(4850, 32767, -32768, 0), None))
 
 # Division with truncation toward zero
 # num = 7 * 256 = 1792, den = -5, 1792 / -5 = -358.4, so r = -358 (not -359)

@@ -166,9 +166,12 @@ def refit_step(state, step, coefficient, gain, own_word, neighbor_word):
     x1, a1, k1 = propagate(state, coefficient)
     gx, ga, gk, _ = table_fields(gain)
     window = (gain >> 48) & 0xFFFF
-    chosen = None
-    if step <= 3:
-        chosen = select_stub(x1, a1, own_word, neighbor_word, window)
+    if step == 4:
+        x2 = sat16(x1 + ((gx * k1) >> 8))
+        a2 = sat16(a1 + ((ga * k1) >> 8))
+        k2 = sat16(k1 + ((gk * k1) >> 8))
+        return LaneState(x2, a2, k2, state.hits), None
+    chosen = select_stub(x1, a1, own_word, neighbor_word, window)
     if chosen is None:
         return LaneState(x1, a1, k1, state.hits), None
     index, residual_x, residual_a = chosen

@@ -426,6 +426,8 @@ module refit_lane #(
   end
 
   // An unselected residual is zero, so the update leaves the state as it is.
+  // Step 4 has no stub: its gains scale the curvature for the beam-line
+  // correction instead.
   always_comb begin
     selected_x = 16'sd0;
     selected_a = 16'sd0;
@@ -434,6 +436,10 @@ module refit_lane #(
         selected_x = stage9_residual_x[j];
         selected_a = stage9_residual_a[j];
       end
+    end
+    if (stage9.tags.step == 2'd3) begin
+      selected_x = stage9.k;
+      selected_a = stage9.k;
     end
   end
 
