@@ -149,6 +149,25 @@ cases are named by their ``+case`` plusarg.
        words are dropped until the next accepted strobe. After a reset no
        stubs are forwarded before the block's own first strobe.
      - ``neighbor`` (missing neighbor strobe)
+   * - DR-15
+     - The plan reads the station 4 banks only for seeds of the own wedge,
+       so ``stub_nbr`` 4 is written in every crossing and never read, and a
+       macro serves no function.
+     - minor
+     - The seed scheduler ranks the stubs of both station 4 banks, up to 32
+       seeds, own seeds first among equal qualities. Both banks are read
+       after the neighbor's last write, so the seed window moves to 52
+       cycles after the strobe.
+     - ``overflow`` (32 seeds, equal qualities), ``neighbor`` (a neighbor
+       seed written in the last cycle of its window)
+   * - DR-16
+     - Step 4 reads its gain bank, but with no stubs the gain word reaches no
+       output, so gain bank 4 serves no function and a fault in it is seen
+       only by the table read-back.
+     - minor
+     - The step 4 gain word gives the beam-line correction of position,
+       direction and curvature, scaled by the curvature.
+     - every case with tracks
 
 2. Checked and held
 ===================
