@@ -206,16 +206,26 @@ module pair_unit (
   logic [15:0] second_d0;
   logic [15:0] second_phi0;
 
-  assign first_d0 = fit_d0[select_first];
-  assign first_phi0 = fit_phi0[select_first];
-  assign second_d0 = fit_d0[select_second];
-  assign second_phi0 = fit_phi0[select_second];
+  // Position 7 never holds a track, and padding the tables to eight entries
+  // leaves no select value undefined.
+  logic [7:0]       operand_valid;
+  logic [7:0][15:0] operand_d0;
+  logic [7:0][15:0] operand_phi0;
+
+  assign operand_valid = {1'b0, fit_valid};
+  assign operand_d0 = {16'd0, fit_d0};
+  assign operand_phi0 = {16'd0, fit_phi0};
+
+  assign first_d0 = operand_d0[select_first];
+  assign first_phi0 = operand_phi0[select_first];
+  assign second_d0 = operand_d0[select_second];
+  assign second_phi0 = operand_phi0[select_second];
 
   always_ff @(posedge clk) begin
     if (!core_resetn) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= select_live && fit_valid[select_first] && fit_valid[select_second];
+      issue_valid <= select_live && operand_valid[select_first] && operand_valid[select_second];
     end
   end
 

@@ -2,9 +2,6 @@
 // signed_divider.sv: pipelined saturating vertex radius divider
 // ============================================================================
 
-// The quotient is sat16(trunc(dividend * 256 / divisor)), or 0 with
-// divisor_zero set when the divisor is 0. Both operands lie within
-// -65535 to 65535. A result leaves 17 cycles after its operands.
 module signed_divider (
   input  logic        clk,
   input  logic [16:0] dividend,
@@ -13,6 +10,9 @@ module signed_divider (
   output logic        divisor_zero
 );
 
+  // The quotient is sat16(trunc(dividend * 256 / divisor)), and 0 with
+  // divisor_zero for a zero divisor. Both operands lie within -65535 to
+  // 65535, as differences of two 16-bit values do.
   logic [15:0] dividend_negated;
   logic [15:0] divisor_negated;
   logic [15:0] dividend_magnitude;

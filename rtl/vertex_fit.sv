@@ -18,6 +18,7 @@ module vertex_fit (
   output logic [47:0]      vtx_data
 );
 
+  // Operands to quotient in signed_divider
   localparam int DIVIDE_CYCLES = 17;
 
   logic [15:0] radius;
@@ -91,14 +92,28 @@ module vertex_fit (
     end
   end
 
+  // Tables padded to eight entries, so no select value is undefined
+  logic [7:0][15:0] track_d0;
+  logic [7:0][15:0] track_phi0;
+  logic [7:0][3:0]  track_quality;
+  logic [7:0][3:0]  track_slot;
+  logic [2:0]       first;
+  logic [2:0]       second;
+
+  assign track_d0 = {16'd0, finish_d0};
+  assign track_phi0 = {16'd0, finish_phi0};
+  assign track_quality = {4'd0, finish_quality};
+  assign track_slot = {4'd0, finish_slot};
+  assign first = trail_first[DIVIDE_CYCLES-1];
+  assign second = trail_second[DIVIDE_CYCLES-1];
+
   always_ff @(posedge clk) begin
-    head_first <= trail_first[DIVIDE_CYCLES-1];
-    head_second <= trail_second[DIVIDE_CYCLES-1];
-    head_d0 <= finish_d0[trail_first[DIVIDE_CYCLES-1]];
-    head_phi0 <= finish_phi0[trail_first[DIVIDE_CYCLES-1]];
-    head_quality <= {1'b0, finish_quality[trail_first[DIVIDE_CYCLES-1]]}
-                    + {1'b0, finish_quality[trail_second[DIVIDE_CYCLES-1]]};
-    head_slot <= finish_slot[trail_first[DIVIDE_CYCLES-1]];
+    head_first <= first;
+    head_second <= second;
+    head_d0 <= track_d0[first];
+    head_phi0 <= track_phi0[first];
+    head_quality <= {1'b0, track_quality[first]} + {1'b0, track_quality[second]};
+    head_slot <= track_slot[first];
   end
 
   // ==========================================================================
