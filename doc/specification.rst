@@ -130,8 +130,10 @@ outputs             ``trk_valid``, ``vtx_valid`` and      unchanged
 
 The minimum length of ``rst_n`` is two ``clk`` cycles, so that at least one
 ``axi_clk`` edge sees the core reset. The minimum length of ``axi_rst_n`` is
-two ``axi_clk`` cycles, so that the core, which samples ``axi_rst_n`` at every
-``clk`` edge through one register, sees it for at least three of its cycles.
+two ``axi_clk`` cycles. The core sees the AXI reset through one register of
+the slave on ``axi_clk`` and one of its own, because the port's 900 ps budget
+leaves only 100 ps to the next ``clk`` edge, and it then sees the reset for
+four of its cycles.
 A single cycle at the core reset register clears every pipeline of the core,
 because every core register resets synchronously.
 

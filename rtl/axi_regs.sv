@@ -37,6 +37,7 @@ module axi_regs #(
   output logic [2:0]  tbl_bank,
   output logic [7:0]  tbl_word,
   output logic [63:0] tbl_wdata,
+  output logic        axi_reset_seen_n,
   input  logic        tbl_ack,
   input  logic [63:0] tbl_rdata,
   // Status from the core
@@ -127,6 +128,12 @@ module axi_regs #(
   assign access_presented = access_write ? (s_axi_awvalid && s_axi_wvalid) : s_axi_arvalid;
   assign access_load = (state == ACCEPT) && access_presented;
   assign read_done = (state == WAIT_ACK) && tbl_ack && !access_write;
+
+  // The AXI reset reaches the core from this register, a whole clk cycle
+  // ahead of its next edge, not from the port, whose budget leaves 100 ps.
+  always_ff @(posedge axi_clk) begin
+    axi_reset_seen_n <= axi_rst_n;
+  end
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin

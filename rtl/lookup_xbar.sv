@@ -7,7 +7,7 @@ module lookup_xbar #(
 ) (
   input  logic                   clk,
   input  logic                   core_resetn,
-  input  logic                   axi_rst_n,
+  input  logic                   axi_reset_seen_n,
   input  logic                   scan_en,
   output logic [1:0]             phase,
 
@@ -98,9 +98,9 @@ module lookup_xbar #(
   logic [7:0] table_issue;
   logic [7:0] table_axi_read;
 
-  // axi_rst_n comes straight from its port, and the clocks are related.
+  // The AXI reset comes from a register of the slave on axi_clk.
   always_ff @(posedge clk) begin
-    axi_reset_sample <= axi_rst_n;
+    axi_reset_sample <= axi_reset_seen_n;
   end
 
   assign drop      = !core_resetn || !axi_reset_sample;

@@ -364,6 +364,7 @@ module mtf_refit #(
   logic [7:0]              tbl_word;
   logic [63:0]             tbl_wdata;
   logic                    tbl_ack;
+  logic                    axi_reset_seen_n;
   logic [63:0]             tbl_rdata;
 
   lookup_xbar #(
@@ -371,7 +372,7 @@ module mtf_refit #(
   ) u_lookup_xbar (
     .clk           (clk),
     .core_resetn   (core_resetn),
-    .axi_rst_n     (axi_rst_n),
+    .axi_reset_seen_n (axi_reset_seen_n),
     .scan_en       (scan_en),
     .phase         (phase),
     .req_valid     (req_valid),
@@ -560,6 +561,7 @@ module mtf_refit #(
     .tbl_bank        (tbl_bank),
     .tbl_word        (tbl_word),
     .tbl_wdata       (tbl_wdata),
+    .axi_reset_seen_n (axi_reset_seen_n),
     .tbl_ack         (tbl_ack),
     .tbl_rdata       (tbl_rdata),
     .running         (running),
