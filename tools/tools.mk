@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk: tool commands for synthesis, layout and equivalence
+# ============================================================================
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH_TOOL    := gatesyn
+SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+
+# $(call synth_netlist,RECORD,LOG)
+synth_netlist = $(SYNTH_TOOL) --run-record $(1) tools/synth.tcl > $(2) 2>&1
+
+# Reference of the RTL for the equivalence check, scan outputs left out and
+# macros kept as boxes from their models, also those that nothing reads,
+# since synthesis keeps every macro: $(call synth_reference,OUT,FINDINGS,LOG)
+synth_reference = $(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS) \
+	$(foreach lib,$(LIBS_SLOW),--lib $(lib)) $(foreach macro,$(MACROS),--blackbox $(macro)) \
+	--all-boxes --remove-port scan_out --findings $(2) -o $(1) $(RTL_FILES) $(MACRO_MODELS) > $(3) 2>&1
+
+# Layout: $(call layout_stage,SCRIPT,LOG)
+LAYOUT_TOOL := laypnr
+layout_stage = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Equivalence
+# The checker reads each synthesis stage on its own, so every copied stage
+# gets the macro boxes appended, or it leaves the stages out and searches
+# unguided. It refuses paths through links: it runs in the real folder.
+EQUIV_TOOL := eqcheck
+EQUIV_JOB  := tools/eqcheck/job.yaml.in
+
+# $(call equivalence_job,FOLDER,STAGES)
+define equivalence_job
+	cp -r $(2) $(1)/in/stages
+	for stage in $(1)/in/stages/*.v; do cat $(1)/in/reference.v.boxes >> $$stage; done
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SLOW),'$(lib)'))|" \
+	    -e "s|@THREADS@|$(THREADS)|" $(EQUIV_JOB) > $(1)/job.yaml
+endef
+
+# $(call equivalence,FOLDER,LOG)
+equivalence = cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > $(abspath $(2)) 2>&1
+
+space := $(subst ,, )
+comma := ,
+
+# Version lines for the run records
+tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1
