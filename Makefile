@@ -1,0 +1,236 @@
+# ============================================================================
+# Makefile: synthesis, layout, checks and sign-off of mtf_refit
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP          := mtf_refit
+DESIGN_JSON  ?= design.json
+FLOW_DIR     ?= build/flow
+SIGNOFF      := signoff/mtf_refit.toml
+PYTHON       ?= python3
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Design sources
+# ----------------------------------------------------------------------------
+RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_PARAMETERS ?=
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_FLAVOURS  := LVT SLVT
+
+# $(call cell_libs,CORNER)
+cell_libs = $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+LIBS_SLOW    := $(strip $(call cell_libs,SS))
+LIBS_FAST    := $(strip $(call cell_libs,FF))
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS       := fakeram_256x64 fakeregfile_128x64
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_MODELS ?= $(foreach macro,$(MACROS),rtl/macros/$(macro).sv)
+
+# Macro Liberty without power tables: each macro's power is the specified
+# 3 mW alone, which sign-off adds itself.
+MACRO_LIB_DIR := build/flow/macros
+MACRO_LIBS    := $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro).lib)
+
+# Cells barred everywhere: flops without a scan twin, latches, and the
+# smallest drives, which crowd the pins.
+DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+FLOW_SDC := constraints/$(TOP).flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+export TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+export LIBS_SLOW LIBS_FAST DONT_USE THREADS RTL_FILES RTL_PARAMETERS FLOW_SDC
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes: each key
+# file holds the hashes of the inputs and settings, and is rewritten only
+# when these differ, so its time stamp moves with the content alone.
+STAMPS := $(FLOW_DIR)/keys
+LOGS   := $(FLOW_DIR)/logs
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+
+# $(call content_key,FILES,WORDS)
+define content_key
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------------
+.PHONY: macro-views
+macro-views: $(MACRO_LIBS)
+
+$(MACRO_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/strip_macro_power.py
+	$(PYTHON) scripts/strip_macro_power.py --out $(MACRO_LIB_DIR) $<
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR := $(FLOW_DIR)/1_synth
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+export SYNTH_DIR NETLIST
+export SYNTH_SDC := $(FLOW_SDC)
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(STAMPS)/synth.key: $(MACRO_LIBS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
+	$(call content_key,$(RTL_FILES) $(MACRO_LIBS) tools/synth.tcl $(SDC_FILES),$(TOP) $(RTL_PARAMETERS) $(DONT_USE) $(LIBS_SLOW) $(SYNTH_VERSION) $(call synth_netlist,RECORD,LOG))
+
+$(NETLIST): $(STAMPS)/synth.key
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(tool_versions) > $(LOGS)/versions.txt
+	$(call synth_netlist,$(LOGS)/1_synth.record.json,$(LOGS)/1_synth.log)
+	$(PYTHON) scripts/unit_counts.py --top $(TOP) $(SYNTH_DIR)/$(TOP).hier.v > $(SYNTH_DIR)/unit_counts.rpt
+	@cat $(SYNTH_DIR)/unit_counts.rpt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# The stages up to placement time the slow corner; from the clock tree on,
+# hold is repaired at the fast corner too.
+# $(call layout_rule,STAGE,SCRIPT,INPUTS,CORNERS)
+define layout_rule
+$(STAMPS)/$(1).key: $(3) FORCE
+	$$(call content_key,$(3) $(2) $(FLOW_COMMON) $(MACRO_LIBS),$(4) $(DONT_USE) $(LIBS_SLOW) $(LIBS_FAST) $$(call layout_stage,SCRIPT,LOG))
+
+$(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(STAMPS)/$(1).key
+	FLOW_CORNERS='$(4)' $$(call layout_stage,$(firstword $(2)),$(LOGS)/$(1).log)
+endef
+
+$(eval $(call layout_rule,2_1_floorplan,flow/floorplan.tcl,$(NETLIST) doc/xchg_pin_order.txt,slow))
+$(eval $(call layout_rule,2_2_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_1_floorplan.odb,slow))
+$(eval $(call layout_rule,2_3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_pdn.odb,slow))
+$(eval $(call layout_rule,3_place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/2_3_scan_swap.odb,slow))
+$(eval $(call layout_rule,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,slow fast))
+$(eval $(call layout_rule,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,slow fast))
+$(eval $(call layout_rule,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb,slow fast))
+$(eval $(call layout_rule,6_final,flow/final.tcl,$(FLOW_DIR)/5_route.odb,slow fast))
+
+.PHONY: floorplan place cts route eco final
+floorplan: $(FLOW_DIR)/2_3_scan_swap.def
+place: $(FLOW_DIR)/3_place.def
+cts: $(FLOW_DIR)/4_cts.def
+route: $(FLOW_DIR)/5_route.def
+eco: $(FLOW_DIR)/5_eco.def
+final: $(FLOW_DIR)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed, stitched netlist with the RTL
+# ----------------------------------------------------------------------------
+EQ_DIR := $(FLOW_DIR)/equivalence
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/equivalent
+
+$(STAMPS)/equivalence.key: $(FLOW_DIR)/3_place.def FORCE
+	$(call content_key,$(RTL_FILES) $(MACRO_MODELS) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages/ladder.txt $(EQUIV_JOB),$(LIBS_SLOW) $(call synth_reference,OUT,FINDINGS,LOG) $(call equivalence,FOLDER,LOG))
+
+$(EQ_DIR)/equivalent: $(STAMPS)/equivalence.key
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call synth_reference,$(EQ_DIR)/in/reference.v,$(EQ_DIR)/in/findings.txt,$(LOGS)/equivalence_reference.log)
+	$(PYTHON) scripts/drop_output.py --top $(TOP) --port scan_out $(FLOW_DIR)/3_place.v $(EQ_DIR)/in/netlist.v
+	$(call equivalence_job,$(EQ_DIR),$(SYNTH_DIR)/stages)
+	$(call equivalence,$(EQ_DIR),$(LOGS)/equivalence.log) || { tail -3 $(abspath $(LOGS))/equivalence.log; exit 1; }
+	@tail -1 $(LOGS)/equivalence.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+OPENROAD := openroad -no_init -no_splash -exit
+REPORTS  := $(FLOW_DIR)/reports
+
+# Floorplan and scan targets: the floorplan's sizes, then the placed design
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/3_place.def
+	@mkdir -p $(REPORTS)
+	CHECK_SCOPE=floorplan CHECK_DEF=$(FLOW_DIR)/2_1_floorplan.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/check_floorplan.rpt
+	CHECK_SCOPE=placed CHECK_DEF=$(FLOW_DIR)/3_place.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(REPORTS)/check_floorplan.rpt
+
+# The check must reject a known bad floorplan on the rules it breaks.
+BAD_CASE := tests/cases/floorplan_bad/bad.def
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(REPORTS)
+	@for scope in floorplan placed; do \
+	    if CHECK_SCOPE=$$scope CHECK_DEF=$(BAD_CASE) $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(REPORTS)/check_floorplan_bad.$$scope.rpt 2>&1; then \
+	        echo "FAIL  the floorplan check passed $(BAD_CASE) in scope $$scope"; exit 1; fi; \
+	done
+	@grep -h '^FAIL' $(REPORTS)/check_floorplan_bad.*.rpt | sort -u
+	@for rule in 'stands upright' 'every port on its edge' 'outline aspect' 'macro halo' 'above M7'; do \
+	    grep -q "^FAIL .*$$rule" $(REPORTS)/check_floorplan_bad.*.rpt || \
+	        { echo "FAIL  the bad case did not fail on: $$rule"; exit 1; }; \
+	done
+	@echo "PASS  the floorplan check rejects $(BAD_CASE)"
+
+# Sign-off's constraint and tap checks on the placed design
+.PHONY: early
+early: $(FLOW_DIR)/3_place.def $(MACRO_LIBS)
+	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_place.def
+
+# The layout's share of CI
+.PHONY: ci-layout
+ci-layout: place eqcheck early check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+.PHONY: picture
+picture: $(REPORTS)/layout.png
+
+$(REPORTS)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_PNG=$@ \
+	    $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/def_to_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds.py \
+	    -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    > $(LOGS)/6_gds.log 2>&1
+
+final: $(FLOW_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff: final $(MACRO_LIBS)
+	signoff run $(SIGNOFF)
+
+.PHONY: clean
+clean:
+	rm -rf $(FLOW_DIR)

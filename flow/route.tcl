@@ -1,0 +1,55 @@
+# ============================================================================
+# route.tcl: global and detailed routing with timing repair between
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 4_cts 1
+set reports [file join $flow_dir reports]
+file mkdir $reports
+
+# Global route
+# The lower layers lose a quarter of their tracks to pin access and the
+# grid's vias, M5 and M6 a sixth to the straps.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -guide_file [file join $flow_dir 5_route.guide] \
+    -congestion_report_file [file join $reports 5_route.congestion.rpt]
+
+# Repair on global routes, then routes for the nets that it touched
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Detailed route
+# The dense pin edges of the stub banks can keep a few markers after the
+# first route, and extraction refuses a layout with a short; a second route
+# starts from the wires in place and clears them.
+detailed_route -output_drc [file join $reports 5_route.drc.rpt] -verbose 1
+if {[catch {extracted_parasitics 5_route} message]} {
+    puts "Route: $message; routing again"
+    detailed_route -output_drc [file join $reports 5_route.drc.rpt] -verbose 1
+    extracted_parasitics 5_route
+}
+
+# Repair on extracted wires
+# Hold between the clocks and behind clock gates reads up to 40 ps worse on
+# extracted wires than on the global routes, so hold is repaired again and
+# only the nets that the repair touched are routed anew.
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+repair_timing -setup
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc [file join $reports 5_route.drc.rpt] -verbose 1
+
+extracted_parasitics 5_route
+report_stage 5_route
+
+write_stage 5_route

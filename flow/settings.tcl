@@ -1,0 +1,65 @@
+# ============================================================================
+# settings.tcl: layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan(utilization)     0.54     ;# synthesized cells and macros over core
+set floorplan(aspect)          1.4      ;# die width over height
+set floorplan(core_margin)     1.08     ;# um between die and core, four rows
+set floorplan(site)            asap7sc7p5t
+set floorplan(row_height)      0.270
+set floorplan(site_width)      0.054
+
+# Macro rows
+set macros(table_master)       fakeram_256x64
+set macros(stub_master)        fakeregfile_128x64
+set macros(orientations)       {R0 MY}
+set macros(pin_channel)        10.0     ;# um between the pin edges of a facing pair
+set macros(halo)               2.0      ;# um of keep-out round every macro
+set macros(pair_gap)           6.0      ;# um between the stub bank pairs
+
+# Middle band, between the two macro rows
+set band(max_density)          0.70
+set band(pair_unit)            u_pair_unit.*  ;# held at the east end of the band
+set band(pair_unit_west)       0.72     ;# west edge of its region, share of core width
+
+# Pin sides, by port-name pattern
+set pins(south)                {stub_*}
+set pins(east)                 {xchg_in_* xchg_out_*}
+set pins(north)                {trk_* vtx_*}
+set pins(west)                 {s_axi_* clk axi_clk rst_n axi_rst_n scan_*}
+set pins(order_file)           doc/xchg_pin_order.txt
+set pins(horizontal_layer)     M4
+set pins(vertical_layer)       M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The chip's bumps stand on a 20 um lattice over the block, VDD and VSS in a
+# checkerboard, so each rail has a bump every 40 um along a row or column.
+set bump(origin)               10.0     ;# um, first lattice site from the die corner
+set bump(pitch)                20.0     ;# um between lattice sites
+set bump(strap_offset)         2.4      ;# um from a site to the centre of each M8 or M9 strap
+set bump(pad)                  12.0     ;# um, footprint over which a bump feeds its strap
+set bump(top_width)            1.6      ;# um, M8 and M9 straps
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set layers(signal)             {M2 M7}
+set layers(clock)              {M4 M7}
+set layers(supply_top)         M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan(max_chain)            700
+set scan(flop_twin)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place(density)             0.62
+set place(tap_distance)        25

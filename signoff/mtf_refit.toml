@@ -1,0 +1,304 @@
+# ============================================================================
+# mtf_refit.toml: sign-off configuration of the block
+# ============================================================================
+
+include = "signoff/mtf_refit.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two outside, rising with every other clk edge.
+related_clocks = [["clk", "axi_clk"]]
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/1_synth/mtf_refit.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mtf_refit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mtf_refit.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the specification beyond the locked ones
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = "axi_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.90]
+
+[[timing.port]]
+name       = ["scan_en", "scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# In func the chains are idle, and their ports keep half the clk period.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Run-time Liberty copies without power tables (scripts/strip_macro_power.py),
+# so that each macro counts at the specified 3 mW alone.
+[[macro]]
+name  = "fakeram_256x64"
+lib   = { slow = "build/flow/macros/fakeram_256x64.lib", typical = "build/flow/macros/fakeram_256x64.lib", fast = "build/flow/macros/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { slow = "build/flow/macros/fakeregfile_128x64.lib", typical = "build/flow/macros/fakeregfile_128x64.lib", fast = "build/flow/macros/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Logic inserted by the layout
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after the first placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points at the chip's bump sites over the block: a 20 um lattice with
+# VDD and VSS in a checkerboard, three points across each bump's footprint on
+# the M9 strap of its net (scripts/bump_sources.tcl writes them).
+[power]
+sources.VDD = [
+    ["M9", 7.600, 6.000],
+    ["M9", 7.600, 10.000],
+    ["M9", 7.600, 14.000],
+    ["M9", 7.600, 46.000],
+    ["M9", 7.600, 50.000],
+    ["M9", 7.600, 54.000],
+    ["M9", 7.600, 86.000],
+    ["M9", 7.600, 90.000],
+    ["M9", 7.600, 94.000],
+    ["M9", 7.600, 126.000],
+    ["M9", 7.600, 130.000],
+    ["M9", 7.600, 134.000],
+    ["M9", 27.600, 26.000],
+    ["M9", 27.600, 30.000],
+    ["M9", 27.600, 34.000],
+    ["M9", 27.600, 66.000],
+    ["M9", 27.600, 70.000],
+    ["M9", 27.600, 74.000],
+    ["M9", 27.600, 106.000],
+    ["M9", 27.600, 110.000],
+    ["M9", 27.600, 114.000],
+    ["M9", 47.600, 6.000],
+    ["M9", 47.600, 10.000],
+    ["M9", 47.600, 14.000],
+    ["M9", 47.600, 46.000],
+    ["M9", 47.600, 50.000],
+    ["M9", 47.600, 54.000],
+    ["M9", 47.600, 86.000],
+    ["M9", 47.600, 90.000],
+    ["M9", 47.600, 94.000],
+    ["M9", 47.600, 126.000],
+    ["M9", 47.600, 130.000],
+    ["M9", 47.600, 134.000],
+    ["M9", 67.600, 26.000],
+    ["M9", 67.600, 30.000],
+    ["M9", 67.600, 34.000],
+    ["M9", 67.600, 66.000],
+    ["M9", 67.600, 70.000],
+    ["M9", 67.600, 74.000],
+    ["M9", 67.600, 106.000],
+    ["M9", 67.600, 110.000],
+    ["M9", 67.600, 114.000],
+    ["M9", 87.600, 6.000],
+    ["M9", 87.600, 10.000],
+    ["M9", 87.600, 14.000],
+    ["M9", 87.600, 46.000],
+    ["M9", 87.600, 50.000],
+    ["M9", 87.600, 54.000],
+    ["M9", 87.600, 86.000],
+    ["M9", 87.600, 90.000],
+    ["M9", 87.600, 94.000],
+    ["M9", 87.600, 126.000],
+    ["M9", 87.600, 130.000],
+    ["M9", 87.600, 134.000],
+    ["M9", 107.600, 26.000],
+    ["M9", 107.600, 30.000],
+    ["M9", 107.600, 34.000],
+    ["M9", 107.600, 66.000],
+    ["M9", 107.600, 70.000],
+    ["M9", 107.600, 74.000],
+    ["M9", 107.600, 106.000],
+    ["M9", 107.600, 110.000],
+    ["M9", 107.600, 114.000],
+    ["M9", 127.600, 6.000],
+    ["M9", 127.600, 10.000],
+    ["M9", 127.600, 14.000],
+    ["M9", 127.600, 46.000],
+    ["M9", 127.600, 50.000],
+    ["M9", 127.600, 54.000],
+    ["M9", 127.600, 86.000],
+    ["M9", 127.600, 90.000],
+    ["M9", 127.600, 94.000],
+    ["M9", 127.600, 126.000],
+    ["M9", 127.600, 130.000],
+    ["M9", 127.600, 134.000],
+    ["M9", 147.600, 26.000],
+    ["M9", 147.600, 30.000],
+    ["M9", 147.600, 34.000],
+    ["M9", 147.600, 66.000],
+    ["M9", 147.600, 70.000],
+    ["M9", 147.600, 74.000],
+    ["M9", 147.600, 106.000],
+    ["M9", 147.600, 110.000],
+    ["M9", 147.600, 114.000],
+    ["M9", 167.600, 6.000],
+    ["M9", 167.600, 10.000],
+    ["M9", 167.600, 14.000],
+    ["M9", 167.600, 46.000],
+    ["M9", 167.600, 50.000],
+    ["M9", 167.600, 54.000],
+    ["M9", 167.600, 86.000],
+    ["M9", 167.600, 90.000],
+    ["M9", 167.600, 94.000],
+    ["M9", 167.600, 126.000],
+    ["M9", 167.600, 130.000],
+    ["M9", 167.600, 134.000],
+    ["M9", 187.600, 26.000],
+    ["M9", 187.600, 30.000],
+    ["M9", 187.600, 34.000],
+    ["M9", 187.600, 66.000],
+    ["M9", 187.600, 70.000],
+    ["M9", 187.600, 74.000],
+    ["M9", 187.600, 106.000],
+    ["M9", 187.600, 110.000],
+    ["M9", 187.600, 114.000],
+]
+sources.VSS = [
+    ["M9", 12.400, 26.000],
+    ["M9", 12.400, 30.000],
+    ["M9", 12.400, 34.000],
+    ["M9", 12.400, 66.000],
+    ["M9", 12.400, 70.000],
+    ["M9", 12.400, 74.000],
+    ["M9", 12.400, 106.000],
+    ["M9", 12.400, 110.000],
+    ["M9", 12.400, 114.000],
+    ["M9", 32.400, 6.000],
+    ["M9", 32.400, 10.000],
+    ["M9", 32.400, 14.000],
+    ["M9", 32.400, 46.000],
+    ["M9", 32.400, 50.000],
+    ["M9", 32.400, 54.000],
+    ["M9", 32.400, 86.000],
+    ["M9", 32.400, 90.000],
+    ["M9", 32.400, 94.000],
+    ["M9", 32.400, 126.000],
+    ["M9", 32.400, 130.000],
+    ["M9", 32.400, 134.000],
+    ["M9", 52.400, 26.000],
+    ["M9", 52.400, 30.000],
+    ["M9", 52.400, 34.000],
+    ["M9", 52.400, 66.000],
+    ["M9", 52.400, 70.000],
+    ["M9", 52.400, 74.000],
+    ["M9", 52.400, 106.000],
+    ["M9", 52.400, 110.000],
+    ["M9", 52.400, 114.000],
+    ["M9", 72.400, 6.000],
+    ["M9", 72.400, 10.000],
+    ["M9", 72.400, 14.000],
+    ["M9", 72.400, 46.000],
+    ["M9", 72.400, 50.000],
+    ["M9", 72.400, 54.000],
+    ["M9", 72.400, 86.000],
+    ["M9", 72.400, 90.000],
+    ["M9", 72.400, 94.000],
+    ["M9", 72.400, 126.000],
+    ["M9", 72.400, 130.000],
+    ["M9", 72.400, 134.000],
+    ["M9", 92.400, 26.000],
+    ["M9", 92.400, 30.000],
+    ["M9", 92.400, 34.000],
+    ["M9", 92.400, 66.000],
+    ["M9", 92.400, 70.000],
+    ["M9", 92.400, 74.000],
+    ["M9", 92.400, 106.000],
+    ["M9", 92.400, 110.000],
+    ["M9", 92.400, 114.000],
+    ["M9", 112.400, 6.000],
+    ["M9", 112.400, 10.000],
+    ["M9", 112.400, 14.000],
+    ["M9", 112.400, 46.000],
+    ["M9", 112.400, 50.000],
+    ["M9", 112.400, 54.000],
+    ["M9", 112.400, 86.000],
+    ["M9", 112.400, 90.000],
+    ["M9", 112.400, 94.000],
+    ["M9", 112.400, 126.000],
+    ["M9", 112.400, 130.000],
+    ["M9", 112.400, 134.000],
+    ["M9", 132.400, 26.000],
+    ["M9", 132.400, 30.000],
+    ["M9", 132.400, 34.000],
+    ["M9", 132.400, 66.000],
+    ["M9", 132.400, 70.000],
+    ["M9", 132.400, 74.000],
+    ["M9", 132.400, 106.000],
+    ["M9", 132.400, 110.000],
+    ["M9", 132.400, 114.000],
+    ["M9", 152.400, 6.000],
+    ["M9", 152.400, 10.000],
+    ["M9", 152.400, 14.000],
+    ["M9", 152.400, 46.000],
+    ["M9", 152.400, 50.000],
+    ["M9", 152.400, 54.000],
+    ["M9", 152.400, 86.000],
+    ["M9", 152.400, 90.000],
+    ["M9", 152.400, 94.000],
+    ["M9", 152.400, 126.000],
+    ["M9", 152.400, 130.000],
+    ["M9", 152.400, 134.000],
+    ["M9", 172.400, 26.000],
+    ["M9", 172.400, 30.000],
+    ["M9", 172.400, 34.000],
+    ["M9", 172.400, 66.000],
+    ["M9", 172.400, 70.000],
+    ["M9", 172.400, 74.000],
+    ["M9", 172.400, 106.000],
+    ["M9", 172.400, 110.000],
+    ["M9", 172.400, 114.000],
+    ["M9", 192.400, 6.000],
+    ["M9", 192.400, 10.000],
+    ["M9", 192.400, 14.000],
+    ["M9", 192.400, 46.000],
+    ["M9", 192.400, 50.000],
+    ["M9", 192.400, 54.000],
+    ["M9", 192.400, 86.000],
+    ["M9", 192.400, 90.000],
+    ["M9", 192.400, 94.000],
+    ["M9", 192.400, 126.000],
+    ["M9", 192.400, 130.000],
+    ["M9", 192.400, 134.000],
+]
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
