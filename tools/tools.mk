@@ -45,3 +45,24 @@ comma := ,
 
 # Version lines for the run records
 tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1
+
+# Four-state simulation: $(call four_state_sim,FILE_LIST,TOP,LOG)
+SIM_TOOL := poppy
+four_state_sim = timeout 600 $(SIM_TOOL) sim -f $(1) --top $(2) > $(3) 2>&1
+
+# The kit has simulation models for its RVT cells only, so the LVT clock
+# gate gets a behavioural model for the project's own simulations:
+# $(call clock_gate_model,FILE)
+define clock_gate_model
+	printf '%s\n' 'module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
+	    '  logic enable_latch;' \
+	    '  always_latch if (!CLK) enable_latch = ENA || SE;' \
+	    '  assign GCLK = CLK && enable_latch;' \
+	    'endmodule' > $(1)
+endef
+
+# The tools that CI needs and no package provides
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) signoff verilator yosys openroad klayout; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
