@@ -147,8 +147,8 @@ final: $(FLOW_DIR)/6_final.def
 # ----------------------------------------------------------------------------
 EQ_DIR := $(FLOW_DIR)/equivalence
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/equivalent
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/equivalent
 
 $(STAMPS)/equivalence.key: $(FLOW_DIR)/3_place.def FORCE
 	$(call content_key,$(RTL_FILES) $(MACRO_MODELS) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages/ladder.txt $(EQUIV_JOB),$(LIBS_SLOW) $(call synth_reference,OUT,FINDINGS,LOG) $(call equivalence,FOLDER,LOG))
@@ -202,7 +202,56 @@ early: $(FLOW_DIR)/3_place.def $(MACRO_LIBS)
 
 # The layout's share of CI
 .PHONY: ci-layout
-ci-layout: place eqcheck early check-floorplan check-floorplan-bad
+ci-layout: place equivalence early check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Function checks
+# ----------------------------------------------------------------------------
+CHECK_DIR  := build/checks
+BENCH_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
+
+.PHONY: model-check
+model-check:
+	$(PYTHON) model/check_model.py
+
+# Lock, design, bench, coverage and mutants of the sign-off
+.PHONY: function
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
+
+.PHONY: lane-check
+lane-check:
+	BUILD_DIR=$(abspath $(CHECK_DIR))/lane tests/run_lane_check.sh
+
+# Four-state simulation: no control output is unknown after reset. The bad
+# case removes the phase counter's reset and must fail.
+RESET_DIR := $(CHECK_DIR)/reset
+
+$(RESET_DIR)/files.f: $(DESIGN_JSON)
+	@mkdir -p $(@D)
+	$(call clock_gate_model,$(RESET_DIR)/clock_gate_cell.sv)
+	printf '%s\n' $(abspath $(RTL_FILES) $(BENCH_MODELS)) $(abspath $(RESET_DIR)/clock_gate_cell.sv) \
+	    $(abspath tests/reset_x_tb.sv) > $@
+
+.PHONY: reset-check
+reset-check: $(RESET_DIR)/files.f
+	$(call four_state_sim,$(RESET_DIR)/files.f,reset_x_tb,$(RESET_DIR)/reset.log) || { tail -5 $(RESET_DIR)/reset.log; exit 1; }
+	@grep 'RESET CHECK' $(RESET_DIR)/reset.log
+
+.PHONY: reset-check-bad
+reset-check-bad: $(RESET_DIR)/files.f
+	rm -rf $(RESET_DIR)/bad && mkdir -p $(RESET_DIR)/bad && cp -r rtl $(RESET_DIR)/bad/
+	cd $(RESET_DIR)/bad && patch -s -p1 < $(abspath tests/faults/phase_without_reset.patch)
+	sed 's|$(abspath rtl)/|$(abspath $(RESET_DIR)/bad/rtl)/|' $(RESET_DIR)/files.f > $(RESET_DIR)/bad/files.f
+	@if $(call four_state_sim,$(RESET_DIR)/bad/files.f,reset_x_tb,$(RESET_DIR)/bad/reset.log); then \
+	    echo "FAIL  the reset check passed the RTL without the phase counter's reset"; exit 1; fi
+	@grep -q 'unknown control output' $(RESET_DIR)/bad/reset.log || \
+	    { echo "FAIL  the bad case failed for another reason"; tail -5 $(RESET_DIR)/bad/reset.log; exit 1; }
+	@echo "PASS  the reset check rejects the RTL without the phase counter's reset"
+
+# Everything that CI runs
+.PHONY: ci
+ci: tools-present model-check function lane-check reset-check reset-check-bad ci-layout
 
 # ----------------------------------------------------------------------------
 # Views

@@ -302,3 +302,15 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
+
+# One more register on the farthest bank's return path must fail the bench:
+# the lookup assertion fires and the table read-back of that bank is late.
+[[fault]]
+patch = "tests/faults/farthest_bank_return_register.patch"
+fails = "bench"
+
+# Without the phase counter's reset, control outputs stay unknown after reset.
+[[fault]]
+patch   = "tests/faults/phase_without_reset.patch"
+command = "make reset-check"
+says    = "unknown control output"
