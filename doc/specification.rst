@@ -535,3 +535,79 @@ exactly 4 cycles, from the lane request register to the lane return register.
 A lane-level testbench measures both for every lane and every bank, and prints
 them. A fault that adds one register to the return path of the farthest bank
 must make the block testbench fail.
+
+13. Floorplan
+=============
+
+13.1 Size
+---------
+
+The outline is a rectangle 1.4 wide to 1 high, sized so that the standard
+cells of the synthesized netlist and the macros fill 54% of the core. With
+the netlist of run r05 (7,064 um2 of cells) and the 16 macros (8 x 702.2 +
+8 x 280.9 = 7,865 um2), the core needs 14,929 / 0.54 = 27,646 um2, which is
+196.9 x 140.4 um on the row and site grid. A margin of 1.08 um (four rows)
+on each side gives a die of 199.1 x 142.6 um, 28,384 um2. The flow derives
+these sizes from the netlist in each run.
+
+13.2 Regions
+------------
+
+The regions follow the data flow from the south edge (stubs) through the
+stub banks and lanes to the table banks and the north edge (tracks).
+
+============================= ===================================================
+Region                        Contents
+============================= ===================================================
+north row                     the eight table banks in four facing pairs,
+                              coefficient banks in the west half and gain banks
+                              in the east half, each pair facing across a 10 um
+                              pin channel that holds its bank-side registers
+south row                     the eight stub banks in four facing pairs, one
+                              pair per station, station 4 at the east end
+middle band                   lanes, crossbar multiplexers, seed scheduler;
+                              placed density held at 70% or less
+east end of the middle band   the pair unit, in an exclusive region from 72% of
+                              the core width
+east edge                     exchange input and output registers
+north edge                    track and vertex output registers
+west edge                     AXI4-Lite slave, clock and reset entry, scan ports
+============================= ===================================================
+
+Macros stand in R0 or MY only, because their pins and supply stripes lie on
+M4 along one vertical edge. Each macro has a 2 um keep-out.
+
+13.3 Pins
+---------
+
+Stub pins lie on the south edge, the exchange pins on the east edge, track
+and vertex pins on the north edge, and the AXI4-Lite, clock, reset and scan
+pins on the west edge. The east edge follows the pin-order file, which
+interleaves ``xchg_out`` bit *k* with ``xchg_in`` bit *k*. Horizontal pins use
+M4 and vertical pins M5.
+
+14. Clock structure
+===================
+
+``clk`` and ``axi_clk`` enter at the west edge. Each gets its own tree of
+LVT buffers (BUFx4 to BUFx12f), with a skew bound of 25 ps and wires
+estimated on M5. The macros' clock pins are taken off the tree while it is
+built and hung on leaf buffers of the register tree next to each macro, so
+that a macro is clocked with the registers around it. The ``axi_clk`` tree
+reaches its 125 registers much earlier than the ``clk`` tree reaches its
+12,000, so a chain of delay buffers at the ``axi_clk`` root brings the two
+mean arrivals within a few picoseconds. Run r05 measured 262 ps for ``clk``
+and 268 ps for ``axi_clk``.
+
+15. Power grid
+==============
+
+The grid runs M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch) that cross
+every macro's M4 supply stripes, M6 straps (0.288 um, 4.32 um pitch), M7
+straps (0.544 um, 10 um pitch), and M8 and M9 straps of 1.6 um on the chip
+grid's 20 um pitch. The supply is fed only at the chip's bumps over the
+block, on a 20 um lattice with VDD and VSS sites in a checkerboard, each
+bump feeding its M9 strap over a 12 um footprint. The block draws about
+2.5 W/mm2 (16 macros at the specified 3 mW each and about 25 mW of logic),
+so the static drop must be measured at these feed points and not at every
+strap.

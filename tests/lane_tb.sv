@@ -28,7 +28,7 @@ module lane_tb #(
 
   logic clk = 1'b0;
   logic core_resetn = 1'b0;
-  logic axi_rst_n = 1'b1;
+  logic axi_reset_seen_n = 1'b1;
   logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
@@ -96,7 +96,7 @@ module lane_tb #(
   ) u_lookup_xbar (
     .clk           (clk),
     .core_resetn   (core_resetn),
-    .axi_rst_n     (axi_rst_n),
+    .axi_reset_seen_n (axi_reset_seen_n),
     .scan_en       (scan_en),
     .phase         (phase),
     .req_valid     (req_valid),
