@@ -64,5 +64,5 @@ SLVT share                11%          14%
 -----------------------
 
 Reads past the end of seven-entry arrays in ``vertex_fit`` and
-``pair_unit`` give x in simulation, which synthesis fills with any value
-(warning SV-276).
+``pair_unit`` gave x in simulation, which synthesis fills with any value
+(warning SV-276). The RTL has padded those arrays since.

@@ -34,8 +34,8 @@ netlist.
    reference is now written with every box kept.
 #. Reads past the end of seven-entry arrays give x in the RTL, and the
    netlist fills them with some value, which no proof under ``golden_x:
-   free`` can accept. The job now takes ``golden_x: dont_care``, so an x of
-   the RTL may be any value.
+   free`` can accept. The job took ``golden_x: dont_care`` until the RTL
+   padded those arrays; it is back at ``golden_x: free`` since.
 
 3. Result
 ---------
@@ -49,6 +49,6 @@ verdict                         inconclusive        equivalent
 wall time                       12 min 47 s         22 s
 =============================== =================== ==============
 
-The pass line names what it assumes: ``scan_en`` at 0, x of the RTL free,
-glitches on clocks and resets not looked for, and the 16 macros compared at
-their pins. The scan shift itself is not proved here.
+The pass line names what it assumes: ``scan_en`` at 0, glitches on clocks
+and resets not looked for, and the 16 macros compared at their pins. The
+scan shift itself is not proved here.

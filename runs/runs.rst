@@ -11,8 +11,8 @@ Layout runs
 
 Each run below was made with the flow of this repository, from the RTL as it
 stood at the time and with ``LANES`` at 2. Timing is at SS (0.63 V, 100 C)
-from the flow's own estimate or extraction, but for r06, whose figures are
-sign-off's. The SRAM macros' typical-only views are derated by 10%, so every
+from the flow's own estimate or extraction, but for r06 to r08, whose
+figures are sign-off's. The SRAM macros' typical-only views are derated by 10%, so every
 figure that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
 corners, and area is the standard-cell area without the macros (7,865 um2).
@@ -26,6 +26,8 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r04_routed_timing``       GDS            -41.9      -41.9      -42.6       0          0       9,604
 ``r05_pair_unit_region``    GDS            +34.4      0          +11.7       0          0       9,655
 ``r06_signoff_timing``      GDS            +44.1      0          +12.0       0          0       9,654
+``r07_signoff_layout``      GDS            n/a        n/a        n/a         0          0       9,669
+``r08_signoff_logic``       GDS            n/a        n/a        n/a         n/a        n/a     n/a
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from

@@ -78,6 +78,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Logic structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+    "xchg_in_data[26]", "xchg_in_data[27]", "xchg_in_data[28]", "xchg_in_data[29]", "xchg_in_data[30]", "xchg_in_data[31]",
+    "xchg_in_data[58]", "xchg_in_data[59]", "xchg_in_data[60]", "xchg_in_data[61]", "xchg_in_data[62]", "xchg_in_data[63]",
+    "xchg_in_data[90]", "xchg_in_data[91]", "xchg_in_data[92]", "xchg_in_data[93]", "xchg_in_data[94]", "xchg_in_data[95]",
+    "xchg_in_data[122]", "xchg_in_data[123]", "xchg_in_data[124]", "xchg_in_data[125]", "xchg_in_data[126]", "xchg_in_data[127]",
+    "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+]
+reason = "a stub word's bits 31:26 are ignored, and so are bits 1:0 of the AXI4-Lite byte addresses (mtf_refit interface, sections 2.1 and 3.1)"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Feed points at the chip's bump sites over the block: a 20 um lattice with
