@@ -40,9 +40,13 @@ Port                       Dir   Width     Edge    Clock                  Budget
                                  32-bit
                                  data
 ``scan_en``                in    1         west    clk, axi_clk           50% in shift
-``scan_in``                in    24        west    clk, axi_clk           50% in shift
-``scan_out``               out   24        west    clk, axi_clk           50% in shift
+``scan_in``                in    24        west    clk, axi_clk           50% of the period
+``scan_out``               out   24        west    clk, axi_clk           50% of the period
 ========================== ===== ========= ======= ====================== ================
+
+The scan ports have half the shift period in the shift mode. In the
+functional mode ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` keep
+half the ``clk`` period, although the chains do not shift then.
 
 Station *n* (1 to 4) uses bits 32\ *n* - 1 to 32\ *n* - 32 of each 128-bit bus
 and bit *n* - 1 of each valid bus. The AXI4-Lite slave has no protection
