@@ -227,11 +227,11 @@ lane-check:
 # case removes the phase counter's reset and must fail.
 RESET_DIR := $(CHECK_DIR)/reset
 
-$(RESET_DIR)/files.f: $(DESIGN_JSON)
+# Paths stay relative: a copy of the project must simulate its own RTL.
+$(RESET_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	$(call clock_gate_model,$(RESET_DIR)/clock_gate_cell.sv)
-	printf '%s\n' $(abspath $(RTL_FILES) $(BENCH_MODELS)) $(abspath $(RESET_DIR)/clock_gate_cell.sv) \
-	    $(abspath tests/reset_x_tb.sv) > $@
+	printf '%s\n' $(RTL_FILES) $(BENCH_MODELS) $(RESET_DIR)/clock_gate_cell.sv tests/reset_x_tb.sv > $@
 
 .PHONY: reset-check
 reset-check: $(RESET_DIR)/files.f
@@ -242,7 +242,7 @@ reset-check: $(RESET_DIR)/files.f
 reset-check-bad: $(RESET_DIR)/files.f
 	rm -rf $(RESET_DIR)/bad && mkdir -p $(RESET_DIR)/bad && cp -r rtl $(RESET_DIR)/bad/
 	cd $(RESET_DIR)/bad && patch -s -p1 < $(abspath tests/faults/phase_without_reset.patch)
-	sed 's|$(abspath rtl)/|$(abspath $(RESET_DIR)/bad/rtl)/|' $(RESET_DIR)/files.f > $(RESET_DIR)/bad/files.f
+	sed 's|^rtl/|$(RESET_DIR)/bad/rtl/|' $(RESET_DIR)/files.f > $(RESET_DIR)/bad/files.f
 	@if $(call four_state_sim,$(RESET_DIR)/bad/files.f,reset_x_tb,$(RESET_DIR)/bad/reset.log); then \
 	    echo "FAIL  the reset check passed the RTL without the phase counter's reset"; exit 1; fi
 	@grep -q 'unknown control output' $(RESET_DIR)/bad/reset.log || \
