@@ -279,6 +279,9 @@ final: $(FLOW_DIR)/6_final.gds
 .PHONY: signoff
 signoff: final $(MACRO_LIBS)
 	signoff run $(SIGNOFF)
+	$(MAKE) own-checks
+
+include scripts/checks.mk
 
 .PHONY: clean
 clean:
