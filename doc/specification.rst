@@ -611,3 +611,15 @@ bump feeding its M9 strap over a 12 um footprint. The block draws about
 2.5 W/mm2 (16 macros at the specified 3 mW each and about 25 mW of logic),
 so the static drop must be measured at these feed points and not at every
 strap.
+
+16. RTL freeze and outline
+==========================
+
+The RTL is frozen at commit ``ef9b95a``, with ``LANES`` = 2. The first
+synthesis counted 45,659 cells at two lanes and 55,999 at three, so two lanes
+come nearer the planned 50,000. A later change of the RTL needs a reason from
+a report, a review or a failing test.
+
+The frozen netlist's standard cells (7,064 um2) and the macros (7,865 um2)
+fill 54.0% of a core of 196.938 x 140.400 um. The die is 199.098 x 142.560
+um, 28,383 um2, a ratio of 1.397 to 1.
