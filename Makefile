@@ -279,9 +279,10 @@ final: $(FLOW_DIR)/6_final.gds
 .PHONY: signoff
 signoff: final $(MACRO_LIBS)
 	signoff run $(SIGNOFF)
-	$(MAKE) own-checks
+	$(MAKE) own-checks lookup-slack
 
 include scripts/checks.mk
+include scripts/lookup.mk
 
 .PHONY: clean
 clean:

@@ -1,0 +1,68 @@
+# ============================================================================
+# lookup.mk: lookup slack by lane, bank and corner
+# ============================================================================
+
+LOOKUP_DIR     := build/lookup
+LOOKUP_THREADS := 4
+LOOKUP_DOC     := doc/lookup_slack.rst
+
+# $(call lookup_timing,CORNER,OUT,SETTINGS)
+lookup_timing = LOOKUP_CORNER=$(1) LOOKUP_OUT=$(2) LOOKUP_THREADS=$(LOOKUP_THREADS) $(3) \
+	$(OPENROAD) scripts/lookup_slack.tcl > $(2).log 2>&1
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+# One session per corner, since a session with several corners times the
+# fast one with slow delays. The corners run one after the other to keep
+# within the thread budget.
+.PHONY: lookup-slack lookup-slow lookup-fast
+.NOTPARALLEL: lookup-slack lookup-slack-bad
+
+lookup-slack: lookup-slow lookup-fast
+	$(PYTHON) scripts/lookup_table.py --slow $(LOOKUP_DIR)/slow/slack.tsv \
+	    --fast $(LOOKUP_DIR)/fast/slack.tsv --command 'make lookup-slack' --out $(LOOKUP_DOC)
+
+lookup-slow lookup-fast: lookup-%:
+	@rm -rf $(LOOKUP_DIR)/$* && mkdir -p $(LOOKUP_DIR)/$*
+	$(call lookup_timing,$*,$(LOOKUP_DIR)/$*) || { grep -h '^FAIL\|^Error' $(LOOKUP_DIR)/$*.log; exit 1; }
+	@grep '^PASS' $(LOOKUP_DIR)/$*.log
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# The check must reject a layout in which gain bank 3 has no return register,
+# and constraints that declare one stage false and give another a multicycle.
+LOOKUP_BAD := $(LOOKUP_DIR)/bad
+
+.PHONY: lookup-slack-bad
+lookup-slack-bad:
+	rm -rf $(LOOKUP_BAD) && mkdir -p $(LOOKUP_BAD)
+	sed 's/u_lookup_xbar\.gen_table\\\[6\\\]\.return_data/u_lookup_xbar.gen_table\\[6\\].held_data/g' \
+	    $(FLOW_DIR)/6_final.def > $(LOOKUP_BAD)/no_return.def
+	@if $(call lookup_timing,slow,$(LOOKUP_BAD)/no_return,LOOKUP_DEF=$(LOOKUP_BAD)/no_return.def); then \
+	    echo "FAIL  the lookup check passed a layout without gain bank 3's return register"; exit 1; fi
+	@grep '^FAIL' $(LOOKUP_BAD)/no_return.log
+	@grep -q '^FAIL  gain_3 return setup: no register matches' $(LOOKUP_BAD)/no_return.log || \
+	    { echo "FAIL  the layout without a return register failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/lookup_table.py --slow $(LOOKUP_BAD)/no_return/slack.tsv \
+	    --fast $(LOOKUP_BAD)/no_return/slack.tsv --command none --out $(LOOKUP_BAD)/no_return.rst \
+	    > $(LOOKUP_BAD)/no_return.table.log; then \
+	    echo "FAIL  the table was written without gain bank 3's return stage"; exit 1; fi
+	@grep -q '^FAIL  slow: setup_ps of lane - gain_3 return is missing' $(LOOKUP_BAD)/no_return.table.log || \
+	    { echo "FAIL  the table was refused for another reason"; exit 1; }
+	printf '%s\n' 'source constraints/mtf_refit.func.sdc' \
+	    'set_false_path -to [get_cells {u_lookup_xbar.table_addr[?]$$* u_lookup_xbar.table_ce[0]$$* u_lookup_xbar.gen_table[0].request_valid*}]' \
+	    'set_multicycle_path 2 -setup -to [get_cells {u_lookup_xbar.gen_table[5].return_data*}]' \
+	    'set_multicycle_path 1 -hold -to [get_cells {u_lookup_xbar.gen_table[5].return_data*}]' \
+	    > $(LOOKUP_BAD)/exceptions.sdc
+	@if $(call lookup_timing,slow,$(LOOKUP_BAD)/exceptions,LOOKUP_SDC=$(LOOKUP_BAD)/exceptions.sdc); then \
+	    echo "FAIL  the lookup check passed constraints with exceptions on lookup paths"; exit 1; fi
+	@grep '^FAIL' $(LOOKUP_BAD)/exceptions.log
+	@for failure in 'lane 1 coef_1 request setup: no timed path' 'gain_2 return setup: capture edge at 2000' \
+	    'exception reaches the lookup or loop paths: set_false_path' \
+	    'exception reaches the lookup or loop paths: set_multicycle_path'; do \
+	    grep -q "^FAIL  $$failure" $(LOOKUP_BAD)/exceptions.log || \
+	        { echo "FAIL  the constraints with exceptions did not fail on: $$failure"; exit 1; }; \
+	done
+	@echo "PASS  the lookup check rejects a missing return register and exceptions on lookup paths"
