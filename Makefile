@@ -274,12 +274,33 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/def_to_gds.py
 final: $(FLOW_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF := build/handoff
+
+# Liberty view of the routed block, one corner a session
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef flow/timing_model.tcl $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SPEF=$(FLOW_DIR)/6_final.spef VIEW_LIB=$@ \
+	    $(OPENROAD) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.lib
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW_DIR)/6_final.lef $(HANDOFF)/$(TOP).lef
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(FLOW_DIR)/6_final.sdc $(HANDOFF)/$(TOP).sdc
+	cp doc/xchg_pin_order.txt doc/floorplan.rst doc/integration.rst $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 signoff: final $(MACRO_LIBS)
 	signoff run $(SIGNOFF)
-	$(MAKE) own-checks lookup-slack
+	$(MAKE) own-checks lookup-slack handoff
 
 include scripts/checks.mk
 include scripts/lookup.mk

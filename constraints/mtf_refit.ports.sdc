@@ -3,7 +3,11 @@
 # ============================================================================
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for the chip leaves the driver out, because the view's arcs
+# would otherwise carry it twice once the chip's own driver is added.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets
