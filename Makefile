@@ -257,7 +257,12 @@ ci: tools-present model-check function lane-check reset-check reset-check-bad ci
 # Views
 # ----------------------------------------------------------------------------
 .PHONY: picture
-picture: $(REPORTS)/layout.png
+picture: $(REPORTS)/layout.png doc/images/layout.png
+
+# The README's copy, reduced to 600 pixels and 64 colours
+doc/images/layout.png: $(REPORTS)/layout.png
+	@mkdir -p $(@D)
+	convert $< -resize 600x -colors 64 -strip $@
 
 $(REPORTS)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	@mkdir -p $(REPORTS)

@@ -29,6 +29,7 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r07_signoff_layout``      GDS            n/a        n/a        n/a         0          0       9,669
 ``r08_signoff_logic``       GDS            n/a        n/a        n/a         n/a        n/a     n/a
 ``r09_signoff_whole``       sign-off       +44.1      0          +12.0       0          0       9,669
+``r10_clean_rebuild``       sign-off       +44.1      0          +12.0       0          0       9,669
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
