@@ -79,3 +79,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_refits_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: 1.4 to 1, 54% starting utilization (die 199.098 x 142.560 um)
+[[goal]]
+figure = "die_area_um2"
+max = 28384
