@@ -10,7 +10,7 @@ r02: equivalence of the placed netlist
 ------
 
 The placed netlist, with the scan flops swapped in and the chains stitched,
-was compared with the RTL (``make eqcheck``), holding ``scan_en`` at 0 and
+was compared with the RTL (``make equivalence``), holding ``scan_en`` at 0 and
 leaving the scan outputs out of both designs.
 
 2. Failures and fixes
