@@ -26,6 +26,11 @@ set m9_offset [expr {$bump(origin) - $bump(strap_offset) - $top_width / 2 - $cor
 set m8_offset [expr {$bump(origin) - $bump(strap_offset) - $top_width / 2 - $core_y0}]
 set top_spacing [expr {2 * $bump(strap_offset) - $top_width}]
 
+# A second pair of straps halfway between lattice columns and rows halves the
+# lateral resistance of M8 and M9, which carry no signals. With one pair a
+# pitch, a 40 um lattice dropped 3.7% on VSS at the south-west stub bank.
+set top_pitch [expr {$bump(pitch) / $bump(straps_per_site)}]
+
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
@@ -40,9 +45,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.000 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing \
-    -pitch $bump(pitch) -offset $m8_offset
+    -pitch $top_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing \
-    -pitch $bump(pitch) -offset $m9_offset
+    -pitch $top_pitch -offset $m9_offset
 
 # Vias
 # The cut pitches on V6 and V8 keep the via arrays within the deck's spacing.

@@ -43,7 +43,8 @@ set bump(origin)               10.0     ;# um, first lattice site from the die c
 set bump(pitch)                20.0     ;# um between lattice sites
 set bump(strap_offset)         2.4      ;# um from a site to the centre of each M8 or M9 strap
 set bump(pad)                  12.0     ;# um, footprint over which a bump feeds its strap
-set bump(top_width)            1.6      ;# um, M8 and M9 straps
+set bump(top_width)            2.0      ;# um, M8 and M9 straps, M8's widest
+set bump(straps_per_site)      2        ;# M8 and M9 straps of each net a lattice pitch
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -9,6 +9,11 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow settings.tcl]
 
+# Another lattice pitch, for the drop at a coarser bump array
+if {[info exists ::env(BUMP_PITCH)]} {
+    set bump(pitch) $::env(BUMP_PITCH)
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
