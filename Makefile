@@ -305,10 +305,11 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 .PHONY: signoff
 signoff: final $(MACRO_LIBS)
 	signoff run $(SIGNOFF)
-	$(MAKE) own-checks lookup-slack handoff
+	$(MAKE) own-checks lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad ir-lattice handoff
 
 include scripts/checks.mk
 include scripts/lookup.mk
+include scripts/lane_netlist.mk
 
 .PHONY: clean
 clean:
