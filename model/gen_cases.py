@@ -118,6 +118,7 @@ class Traffic:
         self.junk = junk
         self.cycles = None
         self.window = (0, 0)
+        self.checks = ()
 
     # Stub streams
     def put(self, table, station, low, high, word):
@@ -329,9 +330,8 @@ def build_tables(rng, tables, start, words):
     for address in STATUS_REGISTERS:
         add(2, deadline, address, note="status")
 
-    reads = sum(1 for op in traffic.operations if op.earliest == deadline and op.kind == 2)
-    writes = sum(1 for op in traffic.operations if op.earliest == deadline and op.kind == 1)
-    traffic.cycles = deadline + 24 * reads + 12 * writes + 400
+    # Core resets across table writes, once every access above has ended
+    table_reset_trials(traffic)
     return traffic
 
 
@@ -835,6 +835,76 @@ def build_overflow(rng, tables, start, words):
 
 
 # --------------------------------------------------------------------------
+# Table writes across core resets, the last segment of case 2
+# --------------------------------------------------------------------------
+
+# (bank, slot phase of the cycle that presents the high half)
+TABLE_RESET_SWEEPS = [(0, 0), (1, 1), (7, 2), (4, 3)]
+
+# Core reset starts after the presentation of the high half, reaching past
+# its response. The testbench checks that they hit every cycle from its
+# acceptance to its response.
+TABLE_RESET_OFFSETS = range(0, 16)
+
+
+def distinct_halves(rng, count):
+    """Words whose 32-bit halves are all nonzero and all different."""
+    while True:
+        halves = [rng.getrandbits(32) for _ in range(2 * count)]
+        if 0 not in halves and len(set(halves)) == len(halves):
+            return [halves[2 * index] | (halves[2 * index + 1] << 32) for index in range(count)]
+
+
+def next_presentation(cursor, reset_end, phase):
+    cycle = even_ceiling(cursor)
+    while (cycle - reset_end - 1) % 4 != phase:
+        cycle += 2
+    return cycle
+
+
+def table_reset_trials(traffic):
+    rng = traffic.rng
+    add = traffic.add
+
+    # A core reset ahead of each trial sets the slot phase, so that the old
+    # word's high half and the trial's high half are accepted in the same
+    # phase and take the same time. It starts after the model's bound on the
+    # access before, with nothing in flight.
+    for bank, phase in TABLE_RESET_SWEEPS:
+        for word, offset in zip(rng.sample(range(256), len(TABLE_RESET_OFFSETS)), TABLE_RESET_OFFSETS):
+            old, new = distinct_halves(rng, 2)
+            align = traffic.cursor + 1 + (traffic.cursor + phase) % 2
+            traffic.core_reset(align, 2)
+            reset_end = align + 2
+
+            add(1, reset_end, table_address(bank, word, 0), old & MASK32, note="old word")
+            reference = next_presentation(traffic.cursor, reset_end, phase)
+            add(1, reference, table_address(bank, word, 1), old >> 32, note="old word", exact=True)
+            add(1, reference, table_address(bank, word, 0), new & MASK32, note="low half")
+            traffic.read_word(reference, bank, word, note="between the halves")
+
+            present = next_presentation(traffic.cursor, reset_end, phase)
+            add(1, present, table_address(bank, word, 1), new >> 32, note=f"high half, reset +{offset}", exact=True)
+            traffic.core_reset(present + offset, 2)
+            traffic.read_word(present + offset + 2, bank, word, note="after the reset")
+
+    # Core reset between the halves, then the first access after it
+    bank, word = 2, rng.randrange(256)
+    old, new = distinct_halves(rng, 2)
+    traffic.write_word(traffic.cursor, bank, word, old, note="old word")
+    add(1, traffic.cursor, table_address(bank, word, 0), new & MASK32, note="low half")
+    traffic.read_word(traffic.cursor, bank, word, note="between the halves")
+    reset_first = even_ceiling(traffic.cursor) + 2
+    traffic.core_reset(reset_first, 2)
+    traffic.read_word(reset_first + 2, bank, word, note="first access after the reset")
+    add(1, traffic.cursor, table_address(bank, word, 1), new >> 32, note="high half after the reset")
+    traffic.read_word(traffic.cursor, bank, word, note="after the high half")
+
+    traffic.cycles = traffic.cursor + 60
+    traffic.checks = (len(TABLE_RESET_SWEEPS), 1)
+
+
+# --------------------------------------------------------------------------
 # Driver
 # --------------------------------------------------------------------------
 
@@ -902,7 +972,7 @@ def generate(root, name, number, builder, tables, residue, lanes):
             raise model.ModelError(f"workload gives {rate} tracks per 1000 cycles")
         result.statistics["tracks per 1000 cycles"] = rate
 
-    write_case(root, name, number, stimulus, operations, result, window, deadline)
+    write_case(root, name, number, stimulus, operations, result, window, deadline, traffic.checks)
     return result, len(preload), stimulus.cycles, deadline
 
 
@@ -913,7 +983,7 @@ def write_file(folder, name, lines, comment):
             handle.write(f"{line}\n")
 
 
-def write_case(root, name, number, stimulus, operations, result, window, deadline):
+def write_case(root, name, number, stimulus, operations, result, window, deadline, checks=()):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     write_file(folder, "stim.hex", (stimulus.line(cycle) for cycle in range(stimulus.cycles)),
@@ -928,8 +998,11 @@ def write_case(root, name, number, stimulus, operations, result, window, deadlin
                [f"{cycle:08x}{(xing << 4) | valid:016x}" for cycle, xing, valid in result.exchange] + [END],
                "{cycle, 27'b0, xchg_out_xing, xchg_out_valid}")
     meta = [stimulus.cycles, window[0], window[1], deadline, number]
-    write_file(folder, "meta.hex", [f"{value:08x}" for value in meta],
-               "cycles, throughput window first and last + 1, preload deadline, case number")
+    comment = "cycles, throughput window first and last + 1, preload deadline, case number"
+    if checks:
+        meta += list(checks)
+        comment += ", table write windows swept, core resets between the halves"
+    write_file(folder, "meta.hex", [f"{value:08x}" for value in meta], comment)
 
 
 def main():

@@ -323,6 +323,12 @@ sources.VSS = [
 patch = "tests/faults/farthest_bank_return_register.patch"
 fails = "bench"
 
+# A core reset that clears the staging register loses the low half of a
+# table word written across it.
+[[fault]]
+patch = "tests/faults/staging_cleared_by_core_reset.patch"
+fails = "bench"
+
 # Without the phase counter's reset, control outputs stay unknown after reset.
 [[fault]]
 patch   = "tests/faults/phase_without_reset.patch"

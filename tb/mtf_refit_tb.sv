@@ -523,6 +523,180 @@ module mtf_refit_tb;
   endtask
 
   // ==========================================================================
+  // Table write windows under core reset
+  // ==========================================================================
+
+  // A window class is a table bank and the slot phase p = (n - R - 1) mod 4
+  // of the first cycle that holds the high half, R being the first cycle
+  // with rst_n high after the last core reset. Windows and reset offsets
+  // count from that cycle.
+  localparam int WINDOW_CLASSES = 32;
+  localparam int OFFSET_LIMIT   = 64;
+  localparam int SETTLE_CYCLES  = 4;
+
+  logic                    rst_n_before = 1'b1;
+  logic                    awvalid_before = 1'b0;
+  int                      reset_first = -1000;
+  int                      reset_end = 0;
+  int                      last_reset_cycle = -1000;
+  int                      presented = 0;
+
+  bit                      table_write_held = 1'b0;
+  bit                      held_high = 1'b0;
+  bit                      held_disturbed = 1'b0;
+  int                      held_accepted = 0;
+  int                      held_class = 0;
+  logic [10:0]             held_word = '0;
+
+  bit                      low_staged = 1'b0;
+  int                      low_response = 0;
+  logic [10:0]             low_word = '0;
+  int                      resets_between_halves = 0;
+
+  int                      window_count [WINDOW_CLASSES];
+  int                      window_shortest [WINDOW_CLASSES];
+  int                      window_longest [WINDOW_CLASSES];
+  logic [OFFSET_LIMIT-1:0] offsets_hit [WINDOW_CLASSES];
+
+  initial begin
+    foreach (window_count[i]) begin
+      window_count[i] = 0;
+      window_shortest[i] = OFFSET_LIMIT;
+      window_longest[i] = -1;
+      offsets_hit[i] = '0;
+    end
+  end
+
+  // Called once a cycle, after the inputs of cycle c are applied, so the
+  // ports show what the next clk edge takes.
+  task automatic watch_table_writes(int c);
+    logic [15:0] address;
+    bit          table_write;
+
+    // core reset at the port
+    if (rst_n === 1'b0 && rst_n_before === 1'b1) begin
+      reset_first = c;
+      if (table_write_held && held_high) begin
+        held_disturbed = 1'b1;
+        if (c - held_accepted < OFFSET_LIMIT)
+          offsets_hit[held_class][c - held_accepted] = 1'b1;
+      end
+    end
+    if (rst_n === 1'b1 && rst_n_before === 1'b0)
+      reset_end = c;
+    if (rst_n !== 1'b1) begin
+      last_reset_cycle = c;
+      if (table_write_held)
+        held_disturbed = 1'b1;
+    end
+    rst_n_before = rst_n;
+
+    // an AXI reset abandons the access
+    if (axi_rst_n !== 1'b1) begin
+      table_write_held = 1'b0;
+      low_staged = 1'b0;
+    end
+
+    if (s_axi_awvalid === 1'b1 && awvalid_before !== 1'b1)
+      presented = c;
+    awvalid_before = s_axi_awvalid;
+
+    // response of the held write
+    if (table_write_held && s_axi_bvalid === 1'b1 && c > held_accepted) begin
+      table_write_held = 1'b0;
+      if (!held_high) begin
+        low_staged = 1'b1;
+        low_response = c;
+        low_word = held_word;
+      end
+      else if (!held_disturbed) begin
+        window_count[held_class]++;
+        if (c - held_accepted < window_shortest[held_class])
+          window_shortest[held_class] = c - held_accepted;
+        if (c - held_accepted > window_longest[held_class])
+          window_longest[held_class] = c - held_accepted;
+      end
+    end
+
+    // acceptance, at the axi_clk edge that closes an odd cycle
+    address = s_axi_awaddr & 16'hFFFC;
+    table_write = address >= 16'h8000 && address <= 16'hBFFC && s_axi_wstrb == 4'hF;
+    if (c[0] == 1'b1 && table_write && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1
+        && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+      table_write_held = 1'b1;
+      held_high = address[2];
+      held_word = address[13:3];
+      held_accepted = c + 1;
+      held_class = 4 * int'(address[13:11]) + (c - reset_end) % 4;
+      held_disturbed = last_reset_cycle >= c + 1 - SETTLE_CYCLES;
+      if (held_high && low_staged && low_word == held_word && reset_first > low_response
+          && reset_end > reset_first && reset_end <= presented)
+        resets_between_halves++;
+      if (held_high)
+        low_staged = 1'b0;
+    end
+  endtask
+
+  // The case gives the number of window classes that it sweeps and of core
+  // resets that it places between the two halves of a word.
+  task automatic check_table_windows();
+    int classes_swept;
+    int classes_complete;
+    int resets_wanted;
+    string offsets;
+    string missing;
+
+    classes_swept = (meta[5] === '1) ? 0 : int'(meta[5]);
+    resets_wanted = (meta[6] === '1) ? 0 : int'(meta[6]);
+    if (classes_swept == 0 && resets_wanted == 0)
+      return;
+
+    classes_complete = 0;
+    for (int i = 0; i < WINDOW_CLASSES; i++) begin
+      if (offsets_hit[i] == '0)
+        continue;
+      offsets = "";
+      for (int k = 0; k < OFFSET_LIMIT; k++)
+        if (offsets_hit[i][k])
+          offsets = $sformatf("%s %0d", offsets, k);
+      if (window_count[i] == 0) begin
+        errors++;
+        $display("ERROR: table bank %0d phase %0d: core resets at offsets%s, but no undisturbed write measured the window",
+                 i / 4, i % 4, offsets);
+        continue;
+      end
+      if (window_longest[i] >= OFFSET_LIMIT) begin
+        errors++;
+        $display("ERROR: table bank %0d phase %0d: window of %0d cycles", i / 4, i % 4, window_longest[i]);
+        continue;
+      end
+      missing = "";
+      for (int k = 0; k <= window_longest[i]; k++)
+        if (!offsets_hit[i][k])
+          missing = $sformatf("%s %0d", missing, k);
+      $display("table bank %0d phase %0d: acceptance to response %0d to %0d cycles over %0d undisturbed writes, core reset offsets%s",
+               i / 4, i % 4, window_shortest[i], window_longest[i], window_count[i], offsets);
+      if (missing != "") begin
+        errors++;
+        $display("ERROR: table bank %0d phase %0d: no core reset at offsets%s of the window", i / 4, i % 4, missing);
+      end
+      else begin
+        classes_complete++;
+      end
+    end
+    $display("table write windows: %0d of %0d swept classes complete, %0d core resets between the halves of a word",
+             classes_complete, classes_swept, resets_between_halves);
+    if (classes_complete < classes_swept) begin
+      errors++;
+      $display("ERROR: %0d table write windows swept, %0d expected", classes_complete, classes_swept);
+    end
+    if (resets_between_halves < resets_wanted) begin
+      errors++;
+      $display("ERROR: %0d core resets between the halves of a word, %0d expected", resets_between_halves, resets_wanted);
+    end
+  endtask
+
+  // ==========================================================================
   // Stream drive
   // ==========================================================================
 
@@ -573,6 +747,7 @@ module mtf_refit_tb;
       apply_stimulus(cycle);
       if (cycle[0] == 1'b1)
         sample_master(cycle, !axi_rst_n);
+      watch_table_writes(cycle);
       if (cycle >= cycle_count)
         extra_cycles++;
     end
@@ -598,6 +773,8 @@ module mtf_refit_tb;
         $display("ERROR: preload finished in cycle %0d, after the deadline %0d", preload_last, preload_deadline);
       end
     end
+
+    check_table_windows();
 
     // every expected event inside the run
     if (trk_next != trk_total) begin
