@@ -6,9 +6,12 @@ LOOKUP_DIR     := build/lookup
 LOOKUP_THREADS := 4
 LOOKUP_DOC     := doc/lookup_slack.rst
 
+# Sign-off's database, extraction and report, from the run just before
+LOOKUP_SIGNOFF := build/signoff/$(TOP)
+
 # $(call lookup_timing,CORNER,OUT,SETTINGS)
-lookup_timing = LOOKUP_CORNER=$(1) LOOKUP_OUT=$(2) LOOKUP_THREADS=$(LOOKUP_THREADS) $(3) \
-	$(OPENROAD) scripts/lookup_slack.tcl > $(2).log 2>&1
+lookup_timing = LOOKUP_CORNER=$(1) LOOKUP_OUT=$(2) LOOKUP_THREADS=$(LOOKUP_THREADS) \
+	LOOKUP_SIGNOFF=$(LOOKUP_SIGNOFF) $(3) $(OPENROAD) scripts/lookup_slack.tcl > $(2).log 2>&1
 
 # ----------------------------------------------------------------------------
 # Table
@@ -21,7 +24,8 @@ lookup_timing = LOOKUP_CORNER=$(1) LOOKUP_OUT=$(2) LOOKUP_THREADS=$(LOOKUP_THREA
 
 lookup-slack: lookup-slow lookup-fast
 	$(PYTHON) scripts/lookup_table.py --slow $(LOOKUP_DIR)/slow/slack.tsv \
-	    --fast $(LOOKUP_DIR)/fast/slack.tsv --command 'make lookup-slack' --out $(LOOKUP_DOC)
+	    --fast $(LOOKUP_DIR)/fast/slack.tsv --signoff $(LOOKUP_SIGNOFF)/report.json \
+	    --command 'make lookup-slack' --out $(LOOKUP_DOC)
 
 lookup-slow lookup-fast: lookup-%:
 	@rm -rf $(LOOKUP_DIR)/$* && mkdir -p $(LOOKUP_DIR)/$*
@@ -32,7 +36,8 @@ lookup-slow lookup-fast: lookup-%:
 # Bad cases
 # ----------------------------------------------------------------------------
 # The check must reject a layout in which gain bank 3 has no return register,
-# and constraints that declare one stage false and give another a multicycle.
+# and constraints that declare one stage false and give another a multicycle,
+# on the lanes' lookups and on the seed scheduler's station 4 reads.
 LOOKUP_BAD := $(LOOKUP_DIR)/bad
 
 .PHONY: lookup-slack-bad
@@ -46,8 +51,8 @@ lookup-slack-bad:
 	@grep -q '^FAIL  gain_3 return setup: no register matches' $(LOOKUP_BAD)/no_return.log || \
 	    { echo "FAIL  the layout without a return register failed for another reason"; exit 1; }
 	@if $(PYTHON) scripts/lookup_table.py --slow $(LOOKUP_BAD)/no_return/slack.tsv \
-	    --fast $(LOOKUP_BAD)/no_return/slack.tsv --command none --out $(LOOKUP_BAD)/no_return.rst \
-	    > $(LOOKUP_BAD)/no_return.table.log; then \
+	    --fast $(LOOKUP_BAD)/no_return/slack.tsv --signoff $(LOOKUP_SIGNOFF)/report.json \
+	    --command none --out $(LOOKUP_BAD)/no_return.rst > $(LOOKUP_BAD)/no_return.table.log; then \
 	    echo "FAIL  the table was written without gain bank 3's return stage"; exit 1; fi
 	@grep -q '^FAIL  slow: setup_ps of lane - gain_3 return is missing' $(LOOKUP_BAD)/no_return.table.log || \
 	    { echo "FAIL  the table was refused for another reason"; exit 1; }
@@ -65,4 +70,21 @@ lookup-slack-bad:
 	    grep -q "^FAIL  $$failure" $(LOOKUP_BAD)/exceptions.log || \
 	        { echo "FAIL  the constraints with exceptions did not fail on: $$failure"; exit 1; }; \
 	done
-	@echo "PASS  the lookup check rejects a missing return register and exceptions on lookup paths"
+	printf '%s\n' 'source constraints/mtf_refit.func.sdc' \
+	    'set_false_path -to [get_cells {u_seed_sched.s4_rd_addr[?]$$* u_seed_sched.s4_rd_en$$*}]' \
+	    'set_multicycle_path 2 -setup -to [get_cells {u_seed_sched.gen_capture[?].nbr_*}]' \
+	    'set_multicycle_path 1 -hold -to [get_cells {u_seed_sched.gen_capture[?].nbr_*}]' \
+	    > $(LOOKUP_BAD)/seed_exceptions.sdc
+	@if $(call lookup_timing,slow,$(LOOKUP_BAD)/seed_exceptions,LOOKUP_SDC=$(LOOKUP_BAD)/seed_exceptions.sdc); then \
+	    echo "FAIL  the lookup check passed constraints with exceptions on station 4 seed reads"; exit 1; fi
+	@grep '^FAIL' $(LOOKUP_BAD)/seed_exceptions.log
+	@for failure in 'seed stub_own_4 request setup: no timed path' 'seed stub_own_4 request hold: no timed path' \
+	    'seed stub_nbr_4 capture setup: capture edge at 2000' \
+	    'exception reaches the lookup or loop paths: set_false_path -to .*u_seed_sched\.s4_rd' \
+	    'exception reaches the lookup or loop paths: set_multicycle_path -setup -to .*u_seed_sched\.gen_capture'; do \
+	    grep -q "^FAIL  $$failure" $(LOOKUP_BAD)/seed_exceptions.log || \
+	        { echo "FAIL  the constraints with seed read exceptions did not fail on: $$failure"; exit 1; }; \
+	done
+	@if grep '^FAIL' $(LOOKUP_BAD)/seed_exceptions.log | grep -v '^FAIL  seed \|u_seed_sched\|failures at the'; then \
+	    echo "FAIL  the constraints with seed read exceptions failed on other paths too"; exit 1; fi
+	@echo "PASS  the lookup check rejects a missing return register and exceptions on lookup and seed read paths"

@@ -2,7 +2,7 @@
 # lookup_slack.tcl: lookup and step loop slack at one corner
 # ============================================================================
 
-foreach variable {LOOKUP_CORNER LOOKUP_OUT TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST MACRO_LIBS} {
+foreach variable {LOOKUP_CORNER LOOKUP_OUT LOOKUP_SIGNOFF TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST MACRO_LIBS} {
     if {![info exists ::env($variable)]} {
         error "$variable is not set"
     }
@@ -14,13 +14,22 @@ if {$corner ni {slow fast}} {
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-set def_file  [setting LOOKUP_DEF build/flow/6_final.def]
-set spef_file [setting LOOKUP_SPEF build/flow/6_final.spef]
+
+# Sign-off's own database and its extraction for this corner are read, so
+# that every slack here is the one that sign-off reports. A DEF given in
+# LOOKUP_DEF replaces the database.
+set signoff $::env(LOOKUP_SIGNOFF)
+set spef_corner [dict get {slow SS fast FF} $corner]
+set def_file  [setting LOOKUP_DEF ""]
+set db_file   [file join $signoff layout final.odb]
+set spef_file [setting LOOKUP_SPEF [file join $signoff parasitics $spef_corner.spef]]
 set sdc_file  [setting LOOKUP_SDC constraints/mtf_refit.func.sdc]
 set threads   [setting LOOKUP_THREADS 4]
-foreach input [list $def_file $spef_file $sdc_file] {
+set layout_file [expr {$def_file ne "" ? $def_file : $db_file}]
+foreach {input text} [list $layout_file "routed layout" $spef_file "$spef_corner parasitics" $sdc_file constraints] {
     if {![file readable $input]} {
-        error "cannot read $input"
+        puts "FAIL  cannot read the $text $input, which sign-off writes: run make signoff first"
+        exit 1
     }
 }
 set out $::env(LOOKUP_OUT)
@@ -30,15 +39,19 @@ set_thread_count $threads
 # ----------------------------------------------------------------------------
 # Layout, libraries, parasitics and constraints
 # ----------------------------------------------------------------------------
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-read_def $def_file
-
 set libraries [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)]
 foreach lib $libraries {
     read_liberty $lib
+}
+
+if {$def_file ne ""} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_def $def_file
+} else {
+    read_db $db_file
 }
 
 # The parasitics go in ahead of the constraints, as in sign-off, so that the
@@ -105,6 +118,13 @@ foreach n {1 2 3} {
 }
 foreach n {1 2 3} {
     lappend banks [list stub_nbr_$n gen_stub [expr {$n + 2}] u_stub_nbr_$n nbr 3]
+}
+
+# Station 4 banks: name, read register of the seed scheduler, macro, capture
+# register group
+set seed_banks {
+    {stub_own_4 {s4_rd_en s4_rd_addr} u_stub_own_4 own}
+    {stub_nbr_4 {s4_nbr_rd_en s4_nbr_rd_addr} u_stub_nbr_4 nbr}
 }
 
 set crossbar u_lookup_xbar
@@ -224,6 +244,8 @@ proc measure {lane item stage from to} {
     set label "lane $lane $item $stage"
     if {$lane eq "-"} {
         set label "$item $stage"
+    } elseif {$lane eq "seed"} {
+        set label "seed $item $stage"
     }
     set row [list $lane $item $stage]
     foreach side {max min} {
@@ -256,6 +278,24 @@ foreach lane {0 1} {
         measure $lane $name crossbar [cells [bank_return $generate $index]] \
             [cells [lane_return $lane $group $group_index]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Seed reads
+# ----------------------------------------------------------------------------
+# The lanes never read the station 4 banks. The seed scheduler reads both at
+# once, one chamber a cycle, and takes the words straight into its capture
+# registers. Its read register is loaded from the crossing timer, so any
+# register may start the request stage.
+set scheduler u_seed_sched
+foreach bank $seed_banks {
+    lassign $bank name read_names macro group
+    set read_register [cells [lmap read_name $read_names {string cat $scheduler.$read_name*}]]
+    set macro_cells [cells [macro_side gen_stub $macro]]
+    measure seed $name request $registers $read_register
+    measure seed $name macro $read_register $macro_cells
+    measure seed $name capture $macro_cells \
+        [cells [list "$scheduler.gen_capture\[*\].${group}_stub_q*" "$scheduler.gen_capture\[*\].${group}_present_q*"]]
 }
 
 # ----------------------------------------------------------------------------
@@ -310,7 +350,7 @@ set written [string map [list "\\\n" " "] [read $channel]]
 close $channel
 
 set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing set_clock_groups}
-set lookup_objects {gen_lane|u_lookup_xbar|u_coef_bank|u_gain_bank|u_stub_own|u_stub_nbr|get_clocks \{?clk\}?[] ]|get_lib_}
+set lookup_objects {gen_lane|u_lookup_xbar|u_coef_bank|u_gain_bank|u_stub_own|u_stub_nbr|u_seed_sched|get_clocks \{?clk\}?[] ]|get_lib_}
 set exceptions {}
 foreach line [split $written \n] {
     if {[lindex [split [string trim $line]] 0] ni $exception_commands} continue
@@ -347,17 +387,47 @@ foreach line $disabled {
 close $channel
 
 # ----------------------------------------------------------------------------
+# Derates and the whole design
+# ----------------------------------------------------------------------------
+# Derates as read, by scope: all delays, or a kind of delay on library cells
+set derates [dict create]
+foreach line [split $written \n] {
+    if {[regexp {^set_timing_derate((?: -[a-z_]+)*) -(early|late) ([0-9.]+)(?: \[get_lib_cells \{([^\}]*)\}\])?\s*$} \
+            $line -> options side value lib_cell]} {
+        set scope [string trim "[string map {- {}} $options] [lindex [split $lib_cell /] end]"]
+        dict set derates [expr {$scope eq "" ? "all" : $scope}] $side $value
+    }
+}
+
+# The worst paths of the whole design, to be set beside sign-off's figures
+set design {}
+foreach side {max min} {
+    set chosen ""
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+        if {$chosen eq "" || [$end slack] < [$chosen slack]} {
+            set chosen $end
+        }
+    }
+    lappend design [format %.3f [sta::time_sta_ui [$chosen slack]]] [get_full_name [$chosen pin]]
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 set channel [open [file join $out slack.tsv] w]
 puts $channel "# corner\t$corner"
 puts $channel "# date\t[clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S %Z}]"
-foreach {key path} [list def $def_file spef $spef_file sdc $sdc_file] {
+foreach {key path} [list layout $layout_file spef $spef_file sdc $sdc_file] {
     puts $channel "# $key\t$path\t[file size $path]\t[clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S}]"
 }
 puts $channel "# libraries\t[join [lmap lib $libraries {file tail $lib}] { }]"
 puts $channel "# exceptions\t[llength $exceptions]\t[llength [lsearch -all -index 0 $exceptions reaches]] reaching"
 puts $channel "# disabled\t[llength $disabled]"
+dict for {scope sides} $derates {
+    set values [lmap side {early late} {expr {[dict exists $sides $side] ? [dict get $sides $side] : "-"}}]
+    puts $channel "# derate\t$scope\t[join $values \t]"
+}
+puts $channel "# design\t[join $design \t]"
 puts $channel [join {lane item stage setup_ps setup_start setup_end hold_ps hold_start hold_end} \t]
 foreach row $results {
     puts $channel [join $row \t]
@@ -369,6 +439,7 @@ foreach row $results {
     puts [format "%-4s %-11s %-9s %9s %9s" {*}[lrange $row 0 3] [lindex $row 6]]
 }
 puts "[llength $exceptions] exceptions in the constraints, [llength $disabled] arcs disabled other than by constants"
+puts "whole design: worst setup [lindex $design 0] ps at [lindex $design 1], worst hold [lindex $design 2] ps at [lindex $design 3]"
 
 if {[llength $failures]} {
     puts "FAIL  [llength $failures] failures at the $corner corner"
