@@ -69,26 +69,11 @@ proc routing_layers {} {
     set_routing_layers -signal [join $::layers(signal) -] -clock [join $::layers(clock) -]
 }
 
-# The technology LEF gives the cut layers no resistance, so extraction would
-# leave every via at zero ohms. The cuts take the platform's via resistances
-# (kilohms there, ohms here), the values that sign-off's extraction uses.
-proc cut_resistances {} {
-    set tech [ord::get_db_tech]
-    set settings [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
-    foreach line [split [read $settings] \n] {
-        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
-            [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-        }
-    }
-    close $settings
-}
-
 # Extracted parasitics, read back for each corner: one extraction in a
 # session with several corners annotates them unevenly, and hold at the
 # fast corner then reads differently from session to session.
 proc extracted_parasitics {name} {
     set spef [file join $::flow_dir $name.spef]
-    cut_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
     write_spef $spef
