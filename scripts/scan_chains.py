@@ -17,7 +17,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_L"
 CLOCK_GATE_PINS = {"CLK", "ENA", "SE", "GCLK"}
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 class Netlist:
