@@ -283,19 +283,27 @@ final: $(FLOW_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 HANDOFF := build/handoff
 
-# Liberty view of the routed block, one corner a session
-$(HANDOFF)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef flow/timing_model.tcl $(MACRO_LIBS)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SPEF=$(FLOW_DIR)/6_final.spef VIEW_LIB=$@ \
+# The views read sign-off's own extraction of the routed database, which
+# its run leaves in its folder; the router's extraction has about 10% more
+# wire capacitance. Sign-off extracts once for all corners.
+HANDOFF_SPEF := build/signoff/$(TOP)/parasitics/SS.spef
+
+include scripts/handoff.mk
+
+# Liberty view of the routed block, one corner a session, with the input
+# transitions that the specified driver gives at each pin
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.def $(HANDOFF_SPEF) scripts/handoff_transitions.tcl flow/timing_model.tcl $(MACRO_LIBS)
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_CORNER=$* VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SPEF=$(HANDOFF_SPEF) VIEW_TRANSITIONS=$(LOGS)/handoff_transitions_$*.tcl \
+	    $(OPENROAD) scripts/handoff_transitions.tcl > $(LOGS)/handoff_transitions_$*.log 2>&1 || { tail -5 $(LOGS)/handoff_transitions_$*.log; exit 1; }
+	VIEW_CORNER=$* VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SPEF=$(HANDOFF_SPEF) VIEW_TRANSITIONS=$(LOGS)/handoff_transitions_$*.tcl VIEW_LIB=$@ \
 	    $(OPENROAD) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -5 $(LOGS)/timing_model_$*.log; exit 1; }
 
 .PHONY: handoff
-handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.lib
+handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP).sdc $(HANDOFF)/$(TOP).lef
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW_DIR)/6_final.lef $(HANDOFF)/$(TOP).lef
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp $(FLOW_DIR)/6_final.sdc $(HANDOFF)/$(TOP).sdc
+	cp $(HANDOFF_SPEF) $(HANDOFF)/$(TOP).spef
 	cp doc/xchg_pin_order.txt doc/floorplan.rst doc/integration.rst $(HANDOFF)/
 	@ls $(HANDOFF)
 
@@ -305,7 +313,7 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 .PHONY: signoff
 signoff: final $(MACRO_LIBS)
 	signoff run $(SIGNOFF)
-	$(MAKE) own-checks lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad ir-lattice handoff
+	$(MAKE) own-checks lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad ir-lattice handoff handoff-check handoff-check-bad
 
 include scripts/checks.mk
 include scripts/lookup.mk

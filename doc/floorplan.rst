@@ -51,22 +51,149 @@ seed scheduler.
 3. Pins
 =======
 
-The pins lie on their edges as below.
+The pins lie on their edges and layers as below.
 
-============ ==========================================================
-Edge         Pins
-============ ==========================================================
-south        ``stub_*``
-east         ``xchg_in_*`` and ``xchg_out_*``, in the order of the
-             pin-order file, bit *k* of each next to the other
-north        ``trk_*``, ``vtx_*``
-west         ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
-             ``scan_*``
-============ ==========================================================
+============ ====== ===================================================
+Edge         Layer  Pins
+============ ====== ===================================================
+south        M5     ``stub_*``
+east         M4     ``xchg_in_*`` and ``xchg_out_*``, in the order of the
+                    pin-order file, bit *k* of each next to the other
+north        M5     ``trk_*``, ``vtx_*``
+west         M4     ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``,
+                    ``axi_rst_n``, ``scan_*``
+============ ====== ===================================================
 
 4. Supply
 =========
 
-VDD and VSS reach the block on its M9 straps, 1.6 um wide on the chip
-grid's 20 um pitch, from bumps on a 20 um lattice with VDD and VSS in a
-checkerboard. Signals use M2 to M7, and M8 and M9 carry supply alone.
+VDD and VSS reach the block on its M9 straps from bumps on a 20 um lattice
+with VDD and VSS in a checkerboard (integration notes, section 6). M8 and M9
+carry two strap pairs of 2.0 um on every lattice pitch, one pair under the
+bump sites and one halfway between them, and supply alone. M7 carries
+0.544 um straps every 10 um, M6 and M5 finer straps, and M1 and M2 the cell
+rails. Signals use M2 to M7.
+
+5. Hand-off views
+=================
+
+``make handoff`` writes the views of the routed block into
+``build/handoff``, and ``make handoff-check`` checks the abstract, the
+constraints and the timing models against the routed database. The views are
+listed below.
+
+=============== ========================= ==============================================
+View            File                      Content
+=============== ========================= ==============================================
+layout          ``mtf_refit.gds``         routed block with the cell layouts merged
+netlist         ``mtf_refit.v``           routed netlist
+abstract        ``mtf_refit.lef``         outline, pins and obstructions
+timing model    ``mtf_refit_SS.lib``,     functional mode at SS and at FF, each
+                ``mtf_refit_FF.lib``      written in a session of its own corner
+parasitics      ``mtf_refit.spef``        extraction of the routed block
+constraints     ``mtf_refit.sdc``         functional mode in one file
+pin order       ``xchg_pin_order.txt``    east edge, south to north
+=============== ========================= ==============================================
+
+5.1 Abstract
+------------
+
+The outline of the abstract is the die. M1 to M7 each carry one obstruction
+over the whole outline, so the chip routes nothing across the block on them.
+The pins on M4 and M5 lie on the outline and are reached from outside it. M8
+and M9 carry only the block's own straps, so the chip grid crosses the block
+on its pitch. The check holds the outline to the die of the routed DEF, every
+pin to the edge and layer of section 3, the east pins to the order and tracks
+of the pin-order file, and requires the union of the obstructions on each of
+M1 to M7 to contain the whole outline.
+
+5.2 Constraints
+---------------
+
+The SDC holds the functional mode of the sign-off written out in full. Each
+port budget refers to the clock pin of one register near the mean clock
+arrival at both corners, as in *mtf_refit interface*, section 1. The driving
+cell is named without its library, so the file reads at either corner. The
+check reads it at SS and at FF on the netlist alone and fails on any warning
+or error, and on any line that reads another file or names a path.
+
+5.3 Timing models
+-----------------
+
+Each timing model is written by OpenROAD's ``write_timing_model`` from the
+routed DEF and its parasitics, in a session of its own corner. The port
+drivers of the constraints are left out, because the chip adds its own
+driver delay at every pin. The model holds one value a check at each input,
+so every input, the clock ports included, is given instead the transition
+that the stated driver (``BUFx2_ASAP7_75t_L``) gives it on the routed net.
+These transitions are measured in a session of their own, since a driving
+cell, once set, overrides any input transition.
+
+The model is written before any other timing query of its session. Written
+after a timing update, every clock-to-output arc comes out 17 to 32 ps later
+at SS than the session's own port arrivals, whatever the derates. The
+written arcs hold no derate, and the chip derates the clock-to-output arcs as
+it derates any cell.
+
+Setup and hold constraints are timing checks, which no delay derate reaches.
+Each input's checks therefore get the share of the derates in that input's
+own timing, measured after the model is written. The latest arrival that
+meets setup and the earliest that meets hold are taken at the input for both
+edges, once with the derates of the constraints and once with every derate at
+1.0, and the difference is added to every setup and hold table of the pin.
+The shares reach 53 ps at SS and 18 ps at FF. The writer stops if a pin has a
+check without a measured share.
+
+Each model is checked at its own corner against the flat block, which is the
+routed netlist with its parasitics and the hand-off SDC, drivers included.
+The model is timed as the one cell of a wrapper with the same ports and the
+same SDC, without the reference pins, which lie inside the block. For an
+input the figure compared is the latest arrival at the port that meets setup
+and the earliest that meets hold, taken as the arrival plus or minus the
+slack, so that the external delay drops out. For an output it is the latest
+arrival at the port. Both edges of every port below are compared.
+
+=================== ======================== =====================
+Interface           Port                     Figures
+=================== ======================== =====================
+stub stream         ``stub_valid[0]``        setup, hold
+exchange input      ``xchg_in_valid[0]``     setup, hold
+exchange output     ``xchg_out_data[0]``     latest output
+track stream        ``trk_valid``            latest output
+vertex stream       ``vtx_valid``            latest output
+AXI4-Lite input     ``s_axi_awvalid``        setup, hold
+AXI4-Lite output    ``s_axi_rdata[0]``       latest output
+core reset          ``rst_n``                setup, hold
+AXI reset           ``axi_rst_n``            setup, hold
+=================== ======================== =====================
+
+The tolerance is 5 ps at both corners. An error of the model adds directly to
+the chip's timing of a port, and 5 ps keeps it below the 8 ps hold
+uncertainty of every port path and below 2% of the 350 ps that the exchange
+port has inside the block. The model's output tables interpolate to well
+under 1 ps at the 10 fF load. The model also states its nominal voltage and
+temperature, which must be those of the corner's cell libraries.
+
+The shares come from the writer's session (the DEF, the block constraints and
+the measured transitions) and the flat figures from the netlist with the
+hand-off SDC and its drivers. The check therefore still sees an error of the
+model's arcs, of its transitions and of the measured shares. It cannot see an
+error common to both sessions, such as a wrong derate in the constraints or a
+fault of the timer itself.
+
+5.4 Limits of the timing models
+-------------------------------
+
+The chip times its driver into the lumped pin capacitance of the model,
+while the flat block times it into the routed net. The east and west port
+buffers are therefore placed beside their pins, which keeps every pin net on
+those edges short. Before that, ``xchg_in_valid[0]`` had 84 um of wire
+(15.3 fF) to its buffer, and its hold figure at SS was 5.5 ps early. In
+release 1.0 every compared figure is within 1.3 ps at SS and 0.5 ps at FF.
+
+A share is one value a pin and edge, so a pin with checks against both
+clocks takes the same share for each. Figures through the SRAM macros rest on
+their typical-only model and are estimates. Each output has a single
+clock-to-output table, taken from the late paths, so the chip's hold check
+at a receiver must rest on the 0 ps minimum output budget of the interface,
+not on the model. The scan shift mode has no model.
