@@ -177,6 +177,14 @@ check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/3_place.def
 	CHECK_SCOPE=placed CHECK_DEF=$(FLOW_DIR)/3_place.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee -a $(REPORTS)/check_floorplan.rpt
 
+# The same rules on the routed layout, for the floorplan note's figures
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(REPORTS)
+	CHECK_SCOPE=placed CHECK_DEF=$< \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/check_floorplan_routed.rpt
+	@grep -q ' 0 failed$$' $(REPORTS)/check_floorplan_routed.rpt
+
 # The check must reject a known bad floorplan on the rules it breaks.
 BAD_CASE := tests/cases/floorplan_bad/bad.def
 
@@ -313,7 +321,7 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 .PHONY: signoff
 signoff: final $(MACRO_LIBS)
 	signoff run $(SIGNOFF)
-	$(MAKE) own-checks lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad ir-lattice handoff handoff-check handoff-check-bad
+	$(MAKE) own-checks check-floorplan-routed lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad ir-lattice handoff handoff-check handoff-check-bad
 
 include scripts/checks.mk
 include scripts/lookup.mk

@@ -296,18 +296,24 @@ set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer [lindex $layers(signal) 1]] getRoutingLevel]
 rule [expr {$top_signal <= 7 && $layers(supply_top) eq "M9"}] \
     "flow routes signals on [join $layers(signal) -] and the grid to $layers(supply_top)"
+# Signal wires are read from the DEF's NETS section, which a placed DEF
+# leaves empty.
 set high 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) ([A-Za-z0-9]+) } $line -> name]} {
+        set layer [$tech findLayer $name]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
             incr high
         }
     }
 }
+close $def_file
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
