@@ -369,10 +369,10 @@ none. A candidate is present if bit 31 of its half is 1. For a present stub:
 
 * sx = phi for own stubs and phi + 4096 for neighbor stubs.
 * rx = sx - x1 and ra = sext(bend) - a1, exactly (18 bits).
-* The stub is in the window if |rx| <= W, where W = G[63:48] unsigned.
+* The stub is in the window if abs(rx) <= W, where W = G[63:48] unsigned.
 
-Of the stubs in the window, the one with the smallest |rx| is selected, and
-among equal |rx| the one with the lowest j.
+Of the stubs in the window, the one with the smallest abs(rx) is selected, and
+among equal abs(rx) the one with the lowest j.
 
 6.5 Update
 ----------
@@ -463,8 +463,8 @@ one after it returns the new word. They cannot meet in one macro cycle.
 --------------
 
 The pair unit collects the tracks of each crossing, which leave in the cycles
-*S* + 105 to *S* + 129. It keeps the seven of largest |d0| (17 bits), and among
-equal |d0| the earlier track ranks higher. Positions 0 to 6 hold them in rank
+*S* + 105 to *S* + 129. It keeps the seven of largest abs(d0) (17 bits), and among
+equal abs(d0) the earlier track ranks higher. Positions 0 to 6 hold them in rank
 order; with fewer than seven tracks the last positions are empty.
 
 8.2 Pairs
