@@ -134,6 +134,11 @@ $(eval $(call layout_rule,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,slow fast
 $(eval $(call layout_rule,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb,slow fast))
 $(eval $(call layout_rule,6_final,flow/final.tcl,$(FLOW_DIR)/5_route.odb,slow fast))
 
+# Netlist, abstract and extraction of the final stage, written beside its
+# database
+$(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.def
+	@test -s $@ || { echo "$@ is missing after the final stage"; exit 1; }
+
 .PHONY: floorplan place cts route eco final
 floorplan: $(FLOW_DIR)/2_3_scan_swap.def
 place: $(FLOW_DIR)/3_place.def
@@ -295,6 +300,9 @@ HANDOFF := build/handoff
 # its run leaves in its folder; the router's extraction has about 10% more
 # wire capacitance. Sign-off extracts once for all corners.
 HANDOFF_SPEF := build/signoff/$(TOP)/parasitics/SS.spef
+
+$(HANDOFF_SPEF):
+	@echo "$@ is written by the sign-off run: run make signoff first"; exit 1
 
 include scripts/handoff.mk
 

@@ -136,8 +136,8 @@ place_pairs [list \
     [lrange $gain 0 1] [lrange $gain 2 3]] $core_x0 $north_y [expr {$core_x1 - $core_x0}]
 
 # South row: one own and neighbour pair per station, packed from the west
-# edge with station 4 at the east end, next to the seed scheduler. The
-# south-east corner beyond it holds the pair unit.
+# edge with station 4 at the east end, next to the seed scheduler, which
+# takes the south-east corner beyond it.
 set own [macros_named $macros(stub_master) *own*]
 set neighbour [macros_named $macros(stub_master) *nbr*]
 set south_y [expr {ceil($core_y0 / $m4_pitch) * $m4_pitch}]

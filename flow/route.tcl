@@ -38,9 +38,9 @@ if {[catch {extracted_parasitics 5_route} message]} {
 }
 
 # Repair on extracted wires
-# Hold between the clocks and behind clock gates reads up to 40 ps worse on
-# extracted wires than on the global routes, so hold is repaired again and
-# only the nets that the repair touched are routed anew.
+# Hold between the clocks and behind clock gates reads worse on extracted
+# wires than on the global routes, so hold is repaired again and only the
+# nets that the repair touched are routed anew.
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
 repair_timing -setup

@@ -33,8 +33,8 @@ read_spef $::env(VIEW_SPEF)
 
 # Model first
 # Written after any timing update in the same session, every clock-to-output
-# arc comes out 17 to 32 ps later at SS than the session's own port
-# arrivals, so the model is written before the derates' shares are measured.
+# arc comes out later at SS than the session's own port arrivals, so the
+# model is written before the derates' shares are measured.
 # The written arcs do not depend on the derates.
 set written $::env(VIEW_LIB).written
 write_timing_model -library_name mtf_refit_$corner $written

@@ -136,7 +136,7 @@ module reset_x_tb;
     end
   endtask
 
-  // Watchdog: the table load and the run take about 21,000 cycles.
+  // Watchdog
   initial begin
     #400000;
     $error("RESET CHECK FAIL: watchdog after %0d checked cycles, %0d unknown", checked_cycles, unknown_cycles);
