@@ -38,7 +38,7 @@ The parameters of the top level are listed below.
 =============== ======= ==================================================
 Parameter       Value   Meaning
 =============== ======= ==================================================
-``LANES``       2       refit lanes (2 or 3), see section 12
+``LANES``       2       refit lanes (2 or 3), see section 16
 ``SCAN_CHAINS`` 24      scan chains, see section 11
 =============== ======= ==================================================
 
@@ -205,7 +205,7 @@ write. A read of a word whose word-valid bit is 0 returns all zeros. A stub
 is therefore never read from a crossing other than the one that wrote it, and
 no power-up content is ever read as a stub.
 
-Each half of a word holds one stored stub (see the interface document). The
+Each half of a word holds one stored stub (*mtf_refit interface*, section 2.2). The
 first stub of a chamber in a crossing writes the whole word, its stub in the
 low half and zeros in the high half. The second writes the high half alone
 through the write mask. A chamber that already has two stubs takes no more.
@@ -452,7 +452,7 @@ the phase alone.
 In every four cycles each table bank has 4 - LANES slots that no lane owns.
 Table reads and writes for the AXI4-Lite slave use only those slots. The
 table macros have no write mask, so the slave stages the low half of a word
-and writes the whole word with its high half (see the interface document).
+and writes the whole word with its high half (*mtf_refit interface*, section 3.3).
 A lane read of a word in a macro cycle before the write returns the old word;
 one after it returns the new word. They cannot meet in one macro cycle.
 
@@ -500,8 +500,8 @@ request that it has not finished while either reset is low. After an AXI
 reset the slave waits for the core's acknowledge to fall before it issues a
 new request, so a late completion never answers a later access.
 
-The register map, the responses and the ordering of accesses are given in the
-interface document.
+The register map, the responses and the ordering of accesses are given in
+*mtf_refit interface*, sections 3 and 4.
 
 10. Status counters
 ===================
@@ -544,10 +544,11 @@ must make the block testbench fail.
 
 The outline is a rectangle 1.4 wide to 1 high, sized so that the standard
 cells of the synthesized netlist and the macros fill 54% of the core. With
-the netlist of run r05 (7,064 um2 of cells) and the 16 macros (8 x 702.2 +
+the netlist of the frozen RTL (7,064 um2 of cells, as the floorplan stage of
+run r14 reports it) and the 16 macros (8 x 702.2 +
 8 x 280.9 = 7,865 um2), the core needs 14,929 / 0.54 = 27,646 um2, which is
 196.9 x 140.4 um on the row and site grid. A margin of 1.08 um (four rows)
-on each side gives a die of 199.1 x 142.6 um, 28,384 um2. The flow derives
+on each side gives a die of 199.1 x 142.6 um, 28,383 um2. The flow derives
 these sizes from the netlist in each run.
 
 13.2 Regions
@@ -595,7 +596,7 @@ estimated on M5. The macros' clock pins are taken off the tree while it is
 built and hung on leaf buffers of the register tree next to each macro, so
 that a macro is clocked with the registers around it. The ``axi_clk`` tree
 reaches its 125 registers much earlier than the ``clk`` tree reaches its
-12,000, so a chain of delay buffers at the ``axi_clk`` root brings the two
+12,400, so a chain of delay buffers at the ``axi_clk`` root brings the two
 mean arrivals within a few picoseconds. Run r05 measured 262 ps for ``clk``
 and 268 ps for ``axi_clk``.
 
@@ -604,11 +605,11 @@ and 268 ps for ``axi_clk``.
 
 The grid runs M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch) that cross
 every macro's M4 supply stripes, M6 straps (0.288 um, 4.32 um pitch), M7
-straps (0.544 um, 10 um pitch), and M8 and M9 straps of 1.6 um on the chip
-grid's 20 um pitch. The supply is fed only at the chip's bumps over the
+straps (0.544 um, 10 um pitch), and M8 and M9 straps of 2.0 um, two pairs
+on each 20 um pitch of the chip's bump lattice. The supply is fed only at the chip's bumps over the
 block, on a 20 um lattice with VDD and VSS sites in a checkerboard, each
 bump feeding its M9 strap over a 12 um footprint. The block draws about
-2.5 W/mm2 (16 macros at the specified 3 mW each and about 25 mW of logic),
+2.4 W/mm2 (16 macros at the specified 3 mW each and about 19 mW of logic),
 so the static drop must be measured at these feed points and not at every
 strap.
 
@@ -616,8 +617,8 @@ strap.
 ==========================
 
 The RTL is frozen at commit ``ef9b95a``, with ``LANES`` = 2. The first
-synthesis counted 45,659 cells at two lanes and 55,999 at three, so two lanes
-come nearer the planned 50,000. A later change of the RTL needs a reason from
+synthesis (run r01) counted 45,637 cells at two lanes and 55,772 at three, so
+two lanes come nearer the planned 50,000. A later change of the RTL needs a reason from
 a report, a review or a failing test.
 
 The frozen netlist's standard cells (7,064 um2) and the macros (7,865 um2)
