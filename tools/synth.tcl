@@ -40,7 +40,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
 # Aimed at 90% of the period: at the full period the lanes' multiplier
-# stages missed by up to 100 ps after placement.
+# stages missed by about 100 ps after placement.
 set_layout_estimate -figures {aim 0.9}
 synthesize -stages $out/stages
 
