@@ -48,8 +48,8 @@ area is 6,907 um2 at two lanes and 8,451 um2 at three.
 With the default aim, the lanes' 16-bit multiplier stages missed the clock
 by up to 102 ps after placement, although synthesis had estimated them met.
 Synthesis now aims at 90% of the period (``set_layout_estimate -figures
-{aim 0.9}``), which took the worst internal path after placement to +45 ps,
-for 2% more cell area. That comparison was made at three lanes with the AXI
+{aim 0.9}``), which gave the lane paths +15 to +45 ps of slack after
+placement, for 2% more cell area. That comparison was made at three lanes with the AXI
 slave still a stand-in, which lies on none of these paths.
 
 ========================= ============ ============

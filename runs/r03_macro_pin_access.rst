@@ -24,7 +24,7 @@ tree.
 
 All markers lay on M4, M5 and V4 to V5 along the pin edges of two stub
 banks, ``u_stub_nbr_1`` (at x = 19.44 um) and ``u_stub_own_2`` (pins at
-x = 42.16 um), while the other six passed. The fakeregfile has 274 signal
+x = 42.16 um), while the other six passed. The fakeregfile has 210 signal
 pins of 24 nm on one edge. At the two failing banks an M5 track ran within
 5 nm of the pin column's centre, so the router dropped vias straight into
 the pins, and these broke the spacing to the next pin and to the macro's
