@@ -13,8 +13,9 @@ create_clock -name axi_clk -period $axi_clk_period \
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The two clock pins may arrive up to 20 ps apart, as the integration notes
-# allow, so paths between the clocks carry that skew on top of the 30 and 8 ps.
+# The two clock pins may arrive up to 20 ps apart, as section 2 of the
+# integration notes allows, so paths between the clocks carry that skew on
+# top of the 30 and 8 ps.
 set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -setup 50 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]

@@ -26,8 +26,8 @@ Only the structure check failed:
 
 The 28 inputs are bits 31:26 of each station's word on the exchange input,
 which the stub word leaves unused, and bits 1:0 of both AXI4-Lite
-addresses, which are byte addresses of 32-bit words. Both are stated in the
-interface description, so the configuration lists them with that reason.
+addresses, which are byte addresses of 32-bit words. Both are stated in
+*mtf_refit interface*, sections 2.1 and 3.1, so the configuration lists them with that reason.
 The stub stream's own bits 31:26 are read, because the block forwards them
 on the exchange output.
 
