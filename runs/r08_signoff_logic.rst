@@ -39,7 +39,7 @@ The table gives each check before and after the entry.
 =============== ============ ============================================
 Check           Result       Note
 =============== ============ ============================================
-size            pass         45,581 of the 100,000 cells allowed
+size            pass         45,581 of the 100,000 cells planned
 structure       fail, pass   28 unread inputs listed
 equiv           pass         compared with ``scan_en`` at 0
 rtl             pass         817 of 39,673 points rest on 20,000 random

@@ -59,7 +59,7 @@ power, workload              66.0 mW          48.0 mW of it the 16 macros
 static IR drop               1.49% (9.4 mV)   fed at 105 bump points a rail
 router markers               0
 DRC markers judged           0                60 of 300 windows
-logic cells                  45,581           of 100,000 allowed
+logic cells                  45,581           of 100,000 planned
 ============================ ================ ==================================
 
 4. Not checked here
