@@ -9,8 +9,7 @@ Design review record
 1. Findings
 ===========
 
-The plan was reviewed by readers who had no part in it and worked concrete
-cases through it. Each finding below names its failing case, the fix that
+A review of the plan worked concrete cases through it. Each finding below names its failing case, the fix that
 the specification now carries, and the test or run that covers it. The bench
 cases are named by their ``+case`` plusarg.
 
@@ -29,7 +28,7 @@ cases are named by their ``+case`` plusarg.
        the neighbor stalls own refits, and a timeout reads stale neighbor
        words.
      - serious
-     - The seed window opens 48 cycles after the own strobe and never waits.
+     - The seed window opens 52 cycles after the own strobe and never waits.
        A neighbor strobe is accepted only 0 to 8 cycles after the own strobe,
        and neighbor words outside an accepted crossing are dropped and
        counted. Missing neighbor data reads as empty.
@@ -49,7 +48,7 @@ cases are named by their ``+case`` plusarg.
        no write mask, so each half overwrites the other.
      - minor
      - The low half is staged and the whole word is written with the high
-       half. The interface document states the order, a lone high-half
+       half. *mtf_refit interface*, section 3.3, states the order, a lone high-half
        write, WSTRB and the ordering against lane reads.
      - ``tables``, ``table_live``
    * - DR-4
@@ -88,15 +87,17 @@ cases are named by their ``+case`` plusarg.
      - sign-off power and IR runs
    * - DR-8
      - At about 2.5 W/mm2, a grid fed at every strap hides the chip grid's
-       drop, and one fed a point per bump reads about 4.5%.
+       drop, and one fed a point per bump at 50 um was estimated from
+       earlier runs on the kit at about 4.5%.
      - serious
-     - Feed points only at the bump sites stated in the integration notes;
-       grid designed for the drop with M7 to M9 straps widened over the
-       macro rows.
-     - IR runs on the placed and routed databases
+     - Feed points only at the bump sites that the integration notes
+       require. One uniform grid over the core, with M5, M6 and M7 straps
+       and two pairs of 2.0 um M8 and M9 straps a lattice pitch (DR-19).
+     - IR runs on the routed database at the 20 um and 40 um lattices
    * - DR-9
      - The north row leaves a corner too small for the pair unit, and the
-       middle band fills to 53% to 64% after scan and repair growth.
+       middle band was estimated to fill to 53% to 64% after scan and
+       repair growth.
      - minor
      - Pair unit at the east end of the middle band. The placed density of
        the middle band is held as well as the core's.
@@ -169,12 +170,78 @@ cases are named by their ``+case`` plusarg.
        direction and curvature, scaled by the curvature.
      - every case with tracks
 
-2. Checked and held
+2. Findings on the landed design
+================================
+
+The landed design and its records were read again against the
+specification and the review above. The findings and their closure are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - A core reset comes after the low half of a table word is written, or
+       while its high half is held for the core. The macro could take the
+       high half with a zero or stale low half, and the lanes would read a
+       word that mixes two loads.
+     - serious
+     - None needed in the RTL. Only the AXI reset clears the staging
+       register, the access is held through the core reset and issued
+       again, and every table write carries all 64 bits.
+     - ``tables`` (a core reset in every cycle from acceptance to response
+       in four banks, and one between the halves, with both halves read
+       back) and the fault that clears the staging register on a core reset
+   * - DR-18
+     - The record of DR-8 described M7 to M9 straps widened over the macro
+       rows, while the grid that was built is uniform.
+     - minor
+     - DR-8 now states the grid as built.
+     - this table
+   * - DR-19
+     - The drop of 1.49% rested on bumps on a 20 um lattice. At a 40 um
+       lattice the same layout dropped 3.69% on VSS at the south-west stub
+       bank, above the 3% limit, because M8 and M9 spread the current
+       through one 1.6 um strap pair a pitch.
+     - serious
+     - Two pairs of 2.0 um M8 and M9 straps a lattice pitch. M8 and M9
+       carry no signals, so routing is unchanged. The integration notes
+       state the 20 um lattice as a requirement on the chip, with the
+       current per bump.
+     - ``make ir-lattice`` and sign-off's IR check (runs r11, r12, r14
+       and r15)
+   * - DR-20
+     - The lookup slack table of commit ``a24a99a`` gave lane 0 a setup
+       slack of +38.0 ps at SS on the layout of run r09, whose worst path
+       sign-off put at +44.1 ps, so the table's timing session differed
+       from sign-off's.
+     - minor
+     - The table read the router's extraction, which has 10% more net
+       capacitance than sign-off's (70.8 against 64.2 pF on the release
+       layout, run r14). It now reads sign-off's database
+       and its extraction at each corner, and its worst figures equal
+       sign-off's.
+     - ``make lookup-slack`` (runs r14 and r15)
+   * - DR-21
+     - A run record asked for a make target that names a tool rather than
+       the step.
+     - minor
+     - The record names ``make equivalence``, whose commands come from the
+       make include of the tools.
+     - this repository's documents
+
+3. Checked and held
 ===================
 
 The phase arithmetic for two and three lanes (no bank collision, the step 1
 entry slot always free, at most one track a cycle), the throughput of 12 or
 13 seeds per crossing with two lanes, 21 pairs in 25 cycles, the exchange
 port budget with registers at the east edge, the pin counts per edge, scan
-chains of 700 flip-flops at 100 MHz and the SLVT share were recomputed and
-held.
+chains of at most 700 flip-flops at 100 MHz and the SLVT share were
+recomputed and held.
