@@ -10,10 +10,11 @@ Layout runs
 -------
 
 Each run below was made with the flow of this repository, from the RTL as it
-stood at the time and with ``LANES`` at 2. Timing is at SS (0.63 V, 100 C)
-from the flow's own estimate or extraction, but for r06 to r08, whose
-figures are sign-off's. The SRAM macros' typical-only views are derated by 10%, so every
-figure that crosses a macro is an estimate.
+stood at the time and with ``LANES`` at 2 (r01 also synthesized three
+lanes). Timing is at SS (0.63 V, 100 C) from the flow's own estimate or
+extraction, but for r06 to r16, whose figures are sign-off's. The SRAM
+macros' typical-only views are derated by 10%, so every figure that crosses
+a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
 corners, and area is the standard-cell area without the macros (7,865 um2).
 
@@ -30,6 +31,12 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r08_signoff_logic``       GDS            n/a        n/a        n/a         n/a        n/a     n/a
 ``r09_signoff_whole``       sign-off       +44.1      0          +12.0       0          0       9,669
 ``r10_clean_rebuild``       sign-off       +44.1      0          +12.0       0          0       9,669
+``r11_lock_and_lattice``    sign-off       +44.1      0          +12.0       0          0       9,669
+``r12_strap_pairs``         sign-off       +56.5      0          +12.1       0          0       9,667
+``r13_port_buffers``        sign-off       +55.4      0          +11.6       0          0       9,715
+``r14_clean_rebuild``       sign-off       +55.4      0          +11.6       0          0       9,715
+``r15_release``             sign-off       +55.4      0          +11.6       0          0       9,715
+``r16_release_bars``        sign-off       +55.4      0          +11.6       0          0       9,715
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
