@@ -11,7 +11,7 @@ mtf_refit floorplan note
 
 The die is 199.098 x 142.560 um (28,383 um2) and the core 196.938 x 140.400
 um, 1.08 um inside the die on every side. The starting utilization is 54.0%
-of the core and the routed utilization 64.0% (run r09). Coordinates below are
+of the core and the routed utilization 64.2% (run r15). Coordinates below are
 in um from the die's lower left corner, and a macro's position is its lower
 left corner.
 
@@ -130,8 +130,8 @@ These transitions are measured in a session of their own, since a driving
 cell, once set, overrides any input transition.
 
 The model is written before any other timing query of its session. Written
-after a timing update, every clock-to-output arc comes out 17 to 32 ps later
-at SS than the session's own port arrivals, whatever the derates. The
+after a timing update, every clock-to-output arc comes out later at SS than
+the session's own port arrivals, whatever the derates. The
 written arcs hold no derate, and the chip derates the clock-to-output arcs as
 it derates any cell.
 
@@ -141,8 +141,8 @@ own timing, measured after the model is written. The latest arrival that
 meets setup and the earliest that meets hold are taken at the input for both
 edges, once with the derates of the constraints and once with every derate at
 1.0, and the difference is added to every setup and hold table of the pin.
-The shares reach 53 ps at SS and 18 ps at FF. The writer stops if a pin has a
-check without a measured share.
+The largest share is 57.1 ps at SS and 18.0 ps at FF (run r15). The
+writer stops if a pin has a check without a measured share.
 
 Each model is checked at its own corner against the flat block, which is the
 routed netlist with its parasitics and the hand-off SDC, drivers included.
@@ -170,8 +170,7 @@ AXI reset           ``axi_rst_n``            setup, hold
 The tolerance is 5 ps at both corners. An error of the model adds directly to
 the chip's timing of a port, and 5 ps keeps it below the 8 ps hold
 uncertainty of every port path and below 2% of the 350 ps that the exchange
-port has inside the block. The model's output tables interpolate to well
-under 1 ps at the 10 fF load. The model also states its nominal voltage and
+port has inside the block.  The model also states its nominal voltage and
 temperature, which must be those of the corner's cell libraries.
 
 The shares come from the writer's session (the DEF, the block constraints and
@@ -189,7 +188,8 @@ while the flat block times it into the routed net. The east and west port
 buffers are therefore placed beside their pins, which keeps every pin net on
 those edges short. Before that, ``xchg_in_valid[0]`` had 84 um of wire
 (15.3 fF) to its buffer, and its hold figure at SS was 5.5 ps early. In
-release 1.0 every compared figure is within 1.3 ps at SS and 0.5 ps at FF.
+release 1.0 every compared figure is within 1.8 ps at SS and 1.6 ps at FF
+(run r15).
 
 A share is one value a pin and edge, so a pin with checks against both
 clocks takes the same share for each. Figures through the SRAM macros rest on
@@ -197,3 +197,27 @@ their typical-only model and are estimates. Each output has a single
 clock-to-output table, taken from the late paths, so the chip's hold check
 at a receiver must rest on the 0 ps minimum output budget of the interface,
 not on the model. The scan shift mode has no model.
+
+6. Routed figures
+=================
+
+The routed figures of release 1.0 are given below (run r15). Clock figures
+are the mean arrival at the registers from the clock pin and the spread of
+the arrivals, midway between early and late, at each corner.
+
+============================= ================== ==================
+Figure                        SS                 FF
+============================= ================== ==================
+routed utilization            64.2%
+middle band density           54.9%
+``clk`` insertion delay       276.7 ps           165.5 ps
+``clk`` skew, registers       21.2 ps            17.0 ps
+``clk`` skew, with macros     36.8 ps            20.7 ps
+``axi_clk`` insertion delay   279.1 ps           163.2 ps
+``axi_clk`` skew              3.4 ps             2.6 ps
+============================= ================== ==================
+
+The insertion delays are the sign-off's, and the skews the project's own
+clock check, which reads the flow's extraction. The sign-off's own skew figure is
+22.5 ps at SS. The macros' clock pins hang on leaf buffers of the
+register tree, which reach them up to 16 ps after the latest register.

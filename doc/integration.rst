@@ -16,7 +16,16 @@ vertical axis and faces the east edge across the central trigger bus, so that
 each ``xchg_out`` pin lies one track from the matching ``xchg_in`` pin of the
 neighbor. The pin order of the east edge is given in the pin-order file of the
 hand-off (*xchg_pin_order*), which interleaves ``xchg_out`` bit *k* with
-``xchg_in`` bit *k*.
+``xchg_in`` bit *k*. The neighbor's copy of the file reads in the same order
+from south to north, because mirroring about the vertical axis keeps the
+order of the pins along the edge.
+
+The route between the two blocks crosses the central trigger bus and has a
+budget of 650 ps each way. The block's constraints give every ``xchg_in``
+port an input delay and every ``xchg_out`` port an output delay of 650 ps
+against ``clk``, so 350 ps of each cycle lie inside the block on each side.
+The chip times the route between the two blocks' pins against these
+budgets, with the blocks' Liberty views.
 
 2. Clocks
 =========
@@ -25,7 +34,16 @@ hand-off (*xchg_pin_order*), which interleaves ``xchg_out`` bit *k* with
 edges on every other ``clk`` rising edge) must reach the block's pins within
 20 ps of each other. The block's constraints add this 20 ps to the uncertainty
 of every path between the two clocks, so the block's own sign-off covers it.
-Both clocks enter at the west edge.
+Both clocks enter at the west edge. The chip balances its trees to the
+block's mean insertion delay from each clock pin to the registers, which is
+given below (run r15).
+
+=========== ============= =============
+Clock       SS            FF
+=========== ============= =============
+``clk``     276.7 ps      165.5 ps
+``axi_clk`` 279.1 ps      163.2 ps
+=========== ============= =============
 
 In the shift mode the tester drives both clock ports with the same 100 MHz
 clock.
@@ -33,10 +51,19 @@ clock.
 3. Resets
 =========
 
-``rst_n`` must be low for at least two ``clk`` cycles, and ``axi_rst_n`` for at
-least two ``axi_clk`` cycles. Both are synchronous to their clocks, and either
-can be applied alone. Their input budgets are 400 ps (``rst_n``, against
-``clk``) and 900 ps (``axi_rst_n``, against ``axi_clk``).
+The two resets are synchronous to their clocks and can be asserted and
+released in any order, alone or together. Each then behaves as the
+specification describes for it alone. At power-up both must be asserted
+while both clocks run, and the tables must be loaded over AXI4-Lite after
+``axi_rst_n`` ends and before stubs are sent. The minimum lengths and the
+input budgets are given below.
+
+============= ======================== ====================================
+Reset         Minimum length           Input budget
+============= ======================== ====================================
+``rst_n``     2 ``clk`` cycles         400 ps against ``clk``
+``axi_rst_n`` 2 ``axi_clk`` cycles     900 ps against ``axi_clk``
+============= ======================== ====================================
 
 4. Streams
 ==========
@@ -62,12 +89,59 @@ stubs, and may update them during traffic (see *mtf_refit interface*, section
 6. Power
 ========
 
-The block's supply is fed only at the chip's power bumps over the block. The
-bumps lie on a 20 um lattice, with VDD and VSS sites in a checkerboard, each
-landing on the block's M9 straps of its net. The static IR drop limit of 3%
-per rail applies from those bump sites down to the cells, so the chip's
-package and bump drop comes on top of it and must be budgeted by the chip
-team. The macros are counted at the specified 3 mW each.
+The block's supply is fed only at the chip's power bumps over the block, and
+the chip must place them as follows. The bump sites lie on a 20 um lattice
+whose first site is 10 um from the die's lower left corner in both
+directions, with VDD and VSS sites in a checkerboard (VDD where the column
+and row numbers have an even sum). Each bump lands on the block's M9 straps
+of its own net, which run 2.4 um west (VDD) and east (VSS) of each lattice
+column, over a footprint of at least 12 um. Every lattice column and row
+carries such a strap pair, and a second pair lies halfway between them.
 
-Signals use M1 to M7. M8 and M9 carry the chip grid, and the block's own M8
-and M9 straps lie on the chip grid's pitch.
+This lattice is a requirement on the chip, because the static drop figure
+of the block's sign-off rests on it. The limit is 3% of the 0.63 V supply
+per rail from the bump sites down to the cells, and the chip's package and
+bump drop comes on top of it. The supply current is about 106 mA (66.7 mW
+at 0.63 V, with the macros counted at the specified 3 mW each), shared by
+the bumps of each rail. The drop at the required lattice and at one of
+twice its pitch is given below.
+
+=============== ============== ================= ================== ==========
+Lattice         Bumps a rail   Current a bump    Worst drop         Run
+=============== ============== ================= ================== ==========
+20 um           35             3.0 mA mean       0.94% (6.0 mV)     r15
+40 um           10             10.6 mA mean      2.31% (14.6 mV)    r15
+=============== ============== ================= ================== ==========
+
+A chip that cannot place the 20 um lattice can use the 40 um one and stay
+within the block's 3% limit, with less room for its own share. The worst
+drop at both lattices lies at the south-west stub banks.
+
+The block routes its signals on M2 to M7, and its abstract obstructs M1 to
+M7 over the whole outline. M8 and M9 carry the supply alone, as 2.0 um straps,
+two pairs on each 20 um lattice pitch.
+
+7. Hand-off views
+=================
+
+``make handoff`` builds the views below from the routed database that
+sign-off passed, into ``build/handoff``. The views of release 1.0 were made
+by run r15, from commit ``a4cf3f4``.
+
+==================== ================================================================
+View                 Content
+==================== ================================================================
+GDS                  the routed block with the kit's cells merged; the two SRAM
+                     macros are abstracts without layout
+netlist              the routed netlist, with scan flops and the clock trees
+LEF                  outline, pins on their edges and layers, the whole outline
+                     obstructed on M1 to M7, the M8 and M9 supply straps as drawn
+Liberty, SS and FF   timing model of the block at each corner, one corner written
+                     in a session of its own
+SPEF                 the parasitics that the Liberty views and the flat timing read
+SDC                  the functional mode's constraints, self-contained
+pin-order file       the order of the exchange pins on the east edge
+==================== ================================================================
+
+The Liberty and LEF views are checked against the routed database by
+``make handoff-check`` (floorplan note, section 5).
