@@ -216,8 +216,9 @@ def setup_section(results, signoff):
         "clocks propagated. The slow corner reads the LVT and SLVT cells at SS and the fast "
         "corner at FF. The sessions read sign-off's own routed database and sign-off's own "
         "extraction of it, one file a corner. The router's extraction at the end of the "
-        "layout flow gives about 10% more wire capacitance, and setup slack up to 24 ps "
-        "lower, so it is not used here. The files are listed below.")
+        "layout flow gives about 10% more net capacitance, which left the table with less "
+        "slack than sign-off (design review record, DR-20), so it is not used here. The "
+        "files are listed below.")
     inputs = []
     for key, title in (("layout", "routed layout"), ("sdc", "functional constraints")):
         path, size, stamp = slow_facts[key][:3]
