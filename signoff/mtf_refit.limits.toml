@@ -1,7 +1,7 @@
 # mtf_refit: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000
+cells = 50000                   # planned size; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                 # static drop on each rail
