@@ -39,14 +39,16 @@ Port                       Dir   Width     Edge    Clock                  Budget
 ``b*``, ``ar*``, ``r*``          address,
                                  32-bit
                                  data
-``scan_en``                in    1         west    clk, axi_clk           50% in shift
-``scan_in``                in    24        west    clk, axi_clk           50% of the period
-``scan_out``               out   24        west    clk, axi_clk           50% of the period
+``scan_en``                in    1         west    clk                    50% in shift
+``scan_in``                in    24        west    clk                    50% of the period
+``scan_out``               out   24        west    clk                    50% of the period
 ========================== ===== ========= ======= ====================== ================
 
-The scan ports have half the shift period in the shift mode. In the
-functional mode ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` keep
-half the ``clk`` period, although the chains do not shift then.
+The scan ports have half the shift period in the shift mode. They are timed
+against ``clk`` alone, because the tester then drives both clock ports from
+one clock in step. In the functional mode ``scan_en`` is held at 0, and
+``scan_in`` and ``scan_out`` keep half the ``clk`` period, although the
+chains do not shift then.
 
 Station *n* (1 to 4) uses bits 32\ *n* - 1 to 32\ *n* - 32 of each 128-bit bus
 and bit *n* - 1 of each valid bus. The AXI4-Lite slave has no protection
@@ -188,7 +190,7 @@ Address  Name         Content
 0x0010   NBR_DROP     [15:0] counter
 0x0014   CROSSINGS    [15:0] counter
 0x0018   TRACKS       [15:0] counter
-0x001C   (none)       reads 0, OKAY
+0x001C   VERTICES     [15:0] counter
 ======== ============ ======================================================
 
 A counter read returns its value in some core cycle between the acceptance
