@@ -67,10 +67,10 @@ west         M4     ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``,
 4. Supply
 =========
 
-VDD and VSS reach the block on its M9 straps from bumps on a 20 um lattice
+VDD and VSS reach the block on its M9 straps from bumps on a 40 um lattice
 with VDD and VSS in a checkerboard (integration notes, section 6). M8 and M9
-carry two strap pairs of 2.0 um on every lattice pitch, one pair under the
-bump sites and one halfway between them, and supply alone. M7 carries
+carry pairs of 2.0 um straps every 10 um, one pair under each column and
+row of bump sites and three between them, and supply alone. M7 carries
 0.544 um straps every 10 um, M6 and M5 finer straps, and M1 and M2 the cell
 rails. Signals use M2 to M7.
 

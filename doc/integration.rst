@@ -90,36 +90,36 @@ stubs, and may update them during traffic (see *mtf_refit interface*, section
 ========
 
 The block's supply is fed only at the chip's power bumps over the block, and
-the chip must place them as follows. The bump sites lie on a 20 um lattice
+the chip must place them as follows. The bump sites lie on a 40 um lattice
 whose first site is 10 um from the die's lower left corner in both
 directions, with VDD and VSS sites in a checkerboard (VDD where the column
 and row numbers have an even sum). Each bump lands on the block's M9 straps
 of its own net, which run 2.4 um west (VDD) and east (VSS) of each lattice
-column, over a footprint of at least 12 um. Every lattice column and row
-carries such a strap pair, and a second pair lies halfway between them.
+column, over a footprint of at least 12 um. The strap pairs repeat every
+10 um, so every lattice column and row carries one.
 
 This lattice is a requirement on the chip, because the static drop figure
 of the block's sign-off rests on it. The limit is 3% of the 0.63 V supply
 per rail from the bump sites down to the cells, and the chip's package and
 bump drop comes on top of it. The supply current is about 106 mA (66.7 mW
 at 0.63 V, with the macros counted at the specified 3 mW each), shared by
-the bumps of each rail. The drop at the required lattice and at one of
-twice its pitch is given below.
+the bumps of each rail. The table below gives the drop at the required
+lattice, and at a 20 um lattice for reference.
 
 =============== ============== ================= ================== ==========
 Lattice         Bumps a rail   Current a bump    Worst drop         Run
 =============== ============== ================= ================== ==========
-20 um           35             3.0 mA mean       0.94% (6.0 mV)     r15
 40 um           10             10.6 mA mean      2.31% (14.6 mV)    r15
+20 um           35             3.0 mA mean       0.94% (6.0 mV)     r15
 =============== ============== ================= ================== ==========
 
-A chip that cannot place the 20 um lattice can use the 40 um one and stay
-within the block's 3% limit, with less room for its own share. The worst
-drop at both lattices lies at the south-west stub banks.
+The chip's bumps and package must carry the 10.6 mA mean of each bump at
+the 40 um lattice. The worst drop at both lattices lies on VSS at the
+south-west stub banks.
 
 The block routes its signals on M2 to M7, and its abstract obstructs M1 to
-M7 over the whole outline. M8 and M9 carry the supply alone, as 2.0 um straps,
-two pairs on each 20 um lattice pitch.
+M7 over the whole outline. M8 and M9 carry the supply alone, as 2.0 um straps
+in pairs every 10 um.
 
 7. Hand-off views
 =================

@@ -516,6 +516,7 @@ OWN_DROP       own stubs beyond two in a chamber and crossing         saturating
 NBR_DROP       neighbor words received and not written                saturating
 CROSSINGS      accepted own strobes                                   wrapping
 TRACKS         tracks on the track stream                             wrapping
+VERTICES       vertex words on the vertex stream (``vtx_valid`` = 1)  wrapping
 ============== ====================================================== ==========
 
 11. Scan
@@ -605,10 +606,10 @@ and 268 ps for ``axi_clk``.
 
 The grid runs M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch) that cross
 every macro's M4 supply stripes, M6 straps (0.288 um, 4.32 um pitch), M7
-straps (0.544 um, 10 um pitch), and M8 and M9 straps of 2.0 um, two pairs
-on each 20 um pitch of the chip's bump lattice. The supply is fed only at the chip's bumps over the
-block, on a 20 um lattice with VDD and VSS sites in a checkerboard, each
-bump feeding its M9 strap over a 12 um footprint. The block draws about
+straps (0.544 um, 10 um pitch), and M8 and M9 straps of 2.0 um in pairs
+every 10 um. The supply is fed only at the chip's bumps over the block, on
+a 40 um lattice with VDD and VSS sites in a checkerboard, each bump feeding
+its M9 strap over a 12 um footprint. The block draws about
 2.4 W/mm2 (16 macros at the specified 3 mW each and about 19 mW of logic),
 so the static drop must be measured at these feed points and not at every
 strap.

@@ -58,5 +58,8 @@ hold slack (ps)                 +10.7        +12.0
 
 The timing group ends with ``SIGNOFF PARTIAL``: parasitics, electrical,
 slack, corners, exceptions, constrained, clocks and sdc pass in both modes.
+Since the slack check passed, no setup end fails and the setup TNS is 0.
+The timing group gives no cell area or router figure, and r07 holds those
+of this layout.
 Paths through the SRAM macros rest on their typical-only views and are
 estimates.

@@ -44,6 +44,14 @@ wire length (mm)                424.7
 utilization (%)                 64.0
 =============================== ============
 
+The cell area of this layout, 9,669 um2 without the macros, comes from the
+first whole sign-off run on it (r09), whose power and wire length equal
+those above. That run's figures file held the line below.
+
+::
+
+   mtf_refit,cell_area_um2,9669.24
+
 The drop is within the specification's 3% for each rail, which leaves 1.5%
 for the chip grid above the block. Power and drop rest on the macros'
 specified power and are estimates. Current density was not judged.

@@ -22,12 +22,12 @@ corners, and area is the standard-cell area without the macros (7,865 um2).
 Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC     Area (um2)
 =========================== ============== ========== ========== =========== ========== ======= ===========
 ``r01_first_synthesis``     synthesis      n/a        n/a        n/a         n/a        n/a     6,907
-``r02_equivalence``         placement      -32.9      -32.9      -11.7       n/a        n/a     7,171
-``r03_macro_pin_access``    detailed route -159.0     -11,137    -7.7        0          845     9,892
-``r04_routed_timing``       GDS            -41.9      -41.9      -42.6       0          0       9,604
-``r05_pair_unit_region``    GDS            +34.4      0          +11.7       0          0       9,655
-``r06_signoff_timing``      GDS            +44.1      0          +12.0       0          0       9,654
-``r07_signoff_layout``      GDS            n/a        n/a        n/a         0          0       9,669
+``r02_equivalence``         placement                                        n/a        n/a
+``r03_macro_pin_access``    detailed route -159                                         845
+``r04_routed_timing``       GDS            -41.9      -41.9      -42.6                  0
+``r05_pair_unit_region``    GDS            +34.4      0          +11.7       0          0
+``r06_signoff_timing``      GDS            +44.1      0          +12.0
+``r07_signoff_layout``      GDS            n/a        n/a        n/a                    0       9,669
 ``r08_signoff_logic``       GDS            n/a        n/a        n/a         n/a        n/a     n/a
 ``r09_signoff_whole``       sign-off       +44.1      0          +12.0       0          0       9,669
 ``r10_clean_rebuild``       sign-off       +44.1      0          +12.0       0          0       9,669
@@ -42,3 +42,8 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
 ``axi_rst_n`` into ``u_lookup_xbar.axi_reset_sample``, which the RTL has
 since changed.
+
+A blank cell is a figure that no run record, report or commit holds, so it
+is left out rather than estimated. This leaves out the timing and area of
+r02, the TNS, hold, overflow and area of r03, the overflow and area of r04
+and r05, the router figures and area of r06, and the overflow of r07.

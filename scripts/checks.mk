@@ -7,7 +7,7 @@ PYTHON         ?= python3
 OWN_CHECK_DIR  := build/checks
 CHECK_THREADS  ?= 4
 FINAL_NETLIST  := $(FLOW_DIR)/6_final.v
-PLACED_NETLIST := $(FLOW_DIR)/3_place.v
+PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -123,25 +123,3 @@ skew-check-bad:
 # ----------------------------------------------------------------------------
 .PHONY: own-checks
 own-checks: scan-check scan-check-bad slvt-check slvt-check-bad skew-check skew-check-bad
-
-# ----------------------------------------------------------------------------
-# Static drop at a coarser bump lattice
-# ----------------------------------------------------------------------------
-# The same layout and workload with the feed points of a 40 um lattice, so
-# that the chip knows the drop if it cannot place the 20 um one.
-IR_LATTICE     := 40
-IR_DIR         := $(OWN_CHECK_DIR)/ir_lattice_$(IR_LATTICE)
-
-.PHONY: ir-lattice
-ir-lattice: $(FLOW_DIR)/6_final.def
-	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	BUMP_DEF=$< BUMP_PITCH=$(IR_LATTICE) $(OPENROAD) scripts/bump_sources.tcl > $(IR_DIR)/sources.log 2>&1 || \
-	    { tail -5 $(IR_DIR)/sources.log; exit 1; }
-	sed '/^\[power\]/,/^# ---/{/^# ---/!d}' $(SIGNOFF) > $(IR_DIR)/mtf_refit.toml
-	sed -n '/^sources\./,/^\]/p' $(IR_DIR)/sources.log | \
-	    sed '1i [power]' > $(IR_DIR)/power.toml
-	@grep -q '^sources.VSS' $(IR_DIR)/power.toml && grep -q '^sources.VDD' $(IR_DIR)/power.toml || \
-	    { echo "FAIL  no feed points for the $(IR_LATTICE) um lattice"; exit 1; }
-	cat $(IR_DIR)/power.toml >> $(IR_DIR)/mtf_refit.toml
-	signoff run $(IR_DIR)/mtf_refit.toml --only ir --out $(IR_DIR)/signoff > $(IR_DIR)/signoff.log 2>&1; \
-	    status=$$?; grep -e '^[A-Z]* *ir ' -e 'note:' -e 'SIGNOFF' $(IR_DIR)/signoff.log; exit $$status
