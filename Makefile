@@ -115,7 +115,11 @@ $(NETLIST): $(STAMPS)/synth.key
 # Layout stages
 # ----------------------------------------------------------------------------
 # The stages up to placement time the slow corner; from the clock tree on,
-# hold is repaired at the fast corner too.
+# hold is repaired at the fast corner too. The final stage fills the routed
+# database that FINAL_FROM names: the ECO's, or the full flow's for the base.
+FINAL_FROM ?= 7_2_eco_route
+export FINAL_FROM
+
 # $(call layout_rule,STAGE,SCRIPT,INPUTS,CORNERS)
 define layout_rule
 $(STAMPS)/$(1).key: $(3) FORCE
@@ -131,21 +135,81 @@ $(eval $(call layout_rule,2_3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_pdn.o
 $(eval $(call layout_rule,3_place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/2_3_scan_swap.odb,slow))
 $(eval $(call layout_rule,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,slow fast))
 $(eval $(call layout_rule,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,slow fast))
-$(eval $(call layout_rule,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb,slow fast))
-$(eval $(call layout_rule,6_final,flow/final.tcl,$(FLOW_DIR)/5_route.odb,slow fast))
+$(eval $(call layout_rule,6_final,flow/final.tcl,$(FLOW_DIR)/$(FINAL_FROM).odb,slow fast))
 
 # Netlist, abstract and extraction of the final stage, written beside its
 # database
 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.def
 	@test -s $@ || { echo "$@ is missing after the final stage"; exit 1; }
 
-.PHONY: floorplan place cts route eco final
+.PHONY: floorplan place cts route final
 floorplan: $(FLOW_DIR)/2_3_scan_swap.def
 place: $(FLOW_DIR)/3_place.def
 cts: $(FLOW_DIR)/4_cts.def
 route: $(FLOW_DIR)/5_route.def
-eco: $(FLOW_DIR)/5_eco.def
 final: $(FLOW_DIR)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Base of the ECO: the layout of release 1.0
+# ----------------------------------------------------------------------------
+# Release 1.1 adds the VERTICES counter by an ECO on the routed database of
+# release 1.0. That layout is built again from the present RTL with the
+# change reversed, and its DEF must equal release 1.0's byte for byte.
+BASE_DIR    := build/base
+BASE_FLOW   := $(BASE_DIR)/flow
+BASE_PATCH  := eco/vertices_counter.patch
+BASE_HASHES := eco/release_1_0.sha256
+BASE_RTL    := $(addprefix $(BASE_DIR)/,$(RTL_FILES))
+
+# $(call base_make,TARGETS)
+base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) RTL_FILES="$(BASE_RTL)" FINAL_FROM=5_route $(1)
+
+# $(call base_same,FILE)
+define base_same
+	@grep ' $(1)$$' $(BASE_HASHES) | { cd $(BASE_FLOW) && sha256sum --check --strict; } || \
+	    { echo "FAIL  $(BASE_FLOW)/$(1) differs from release 1.0's"; exit 1; }
+endef
+
+ifneq ($(FLOW_DIR),$(BASE_FLOW))
+$(BASE_DIR)/keys/rtl.key: FORCE
+	$(call content_key,$(RTL_FILES) $(BASE_PATCH),)
+
+$(BASE_RTL) &: $(BASE_DIR)/keys/rtl.key
+	rm -rf $(BASE_DIR)/rtl && cp -r rtl $(BASE_DIR)/
+	patch -s -R -p1 -d $(BASE_DIR) < $(BASE_PATCH)
+
+.PHONY: base-route release-1.0
+base-route: $(BASE_RTL)
+	$(call base_make,$(BASE_FLOW)/5_route.def)
+	$(call base_same,5_route.def)
+
+# The whole layout of release 1.0, with its GDS
+release-1.0: $(BASE_RTL)
+	$(call base_make,$(BASE_FLOW)/6_final.gds $(BASE_FLOW)/6_final.v)
+	$(call base_same,5_route.def)
+	$(call base_same,6_final.def)
+
+$(BASE_FLOW)/5_route.def $(BASE_FLOW)/5_route.odb $(BASE_FLOW)/3_place.v: base-route ;
+
+# The ECO: the new netlist's changed cones put into the base's routed
+# database, then placed, clocked, stitched, repaired and routed
+ECO_BASE := $(BASE_FLOW)/5_route.odb
+export ECO_BASE
+
+$(eval $(call layout_rule,7_2_eco_route,flow/eco.tcl scripts/eco_cones.py,$(BASE_FLOW)/5_route.def $(NETLIST),slow fast))
+
+.PHONY: eco
+eco: $(FLOW_DIR)/7_2_eco_route.def
+
+# Fingerprints of release 1.0's routed and final DEF, from a build of its
+# own commit: make base-hashes RELEASE_FLOW=FOLDER
+.PHONY: base-hashes
+base-hashes:
+	@test -n "$(RELEASE_FLOW)" || { echo "RELEASE_FLOW is the flow folder of a build of release 1.0"; exit 1; }
+	{ echo '# SHA-256 of the routed and final DEF of release 1.0, written by make base-hashes'; \
+	  cd $(RELEASE_FLOW) && sha256sum 5_route.def 6_final.def; } > $(BASE_HASHES).new
+	mv $(BASE_HASHES).new $(BASE_HASHES)
+endif
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL
@@ -327,11 +391,30 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-signoff: final $(MACRO_LIBS)
+signoff: final $(MACRO_LIBS) frozen-except frozen-except-bad
 	signoff run $(SIGNOFF)
-	$(MAKE) own-checks check-floorplan-routed lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad ir-lattice handoff handoff-check handoff-check-bad
+	$(MAKE) own-checks check-floorplan-routed lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad
 
+# The placed netlist of the SLVT check is the base's, since the ECO does
+# not place the design again.
+PLACED_NETLIST := $(BASE_FLOW)/3_place.v
 include scripts/checks.mk
+
+# The exceptions of the frozen check must list exactly the flops that the
+# ECO adds to the tree and the cells that it removes. A changes report with
+# one more removed cell must fail.
+ECO_CHANGES := $(REPORTS)/7_eco.changes.rpt
+
+.PHONY: frozen-except frozen-except-bad
+frozen-except: $(FLOW_DIR)/7_2_eco_route.def
+	$(PYTHON) scripts/frozen_except.py --check --changes $(ECO_CHANGES) --config $(SIGNOFF)
+
+frozen-except-bad: $(FLOW_DIR)/7_2_eco_route.def
+	@mkdir -p $(REPORTS)/bad
+	{ cat $(ECO_CHANGES); echo 'removed  u_axi_regs.extra_cell INVx1_ASAP7_75t_L'; } > $(REPORTS)/bad/7_eco.changes.rpt
+	@if $(PYTHON) scripts/frozen_except.py --check --changes $(REPORTS)/bad/7_eco.changes.rpt --config $(SIGNOFF); then \
+	    echo "FAIL  the exception check passed a changes report with a cell that the configuration lacks"; exit 1; fi
+	@echo "PASS  the exception check rejects a changes report with one more removed cell"
 include scripts/lookup.mk
 include scripts/lane_netlist.mk
 

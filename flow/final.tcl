@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 5_route 1
+read_stage $::env(FINAL_FROM) 1
 set reports [file join $flow_dir reports]
 
 # Fill

@@ -78,6 +78,152 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Release 1.1 is an ECO on the routed database of release 1.0, which
+# make base-route builds again and proves equal to it.
+[frozen]
+start = "build/base/flow/5_route.def"
+keep  = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the VERTICES counter's flops join the clk tree on a new leaf buffer, a copy of the nearest one fed from the same net, and the cells removed are gates and buffers of the old read-data cones of s_axi_rdata[15:0], which the new cones replace"
+# Cells that the ECO adds to the tree or removes: written by scripts/frozen_except.py
+except = [
+    "eco_clock_leaf_clk",
+    "vertices_count[0]$_SDFFE_PP0P_",
+    "vertices_count[10]$_SDFFE_PP0P_",
+    "vertices_count[11]$_SDFFE_PP0P_",
+    "vertices_count[12]$_SDFFE_PP0P_",
+    "vertices_count[13]$_SDFFE_PP0P_",
+    "vertices_count[14]$_SDFFE_PP0P_",
+    "vertices_count[15]$_SDFFE_PP0P_",
+    "vertices_count[1]$_SDFFE_PP0P_",
+    "vertices_count[2]$_SDFFE_PP0P_",
+    "vertices_count[3]$_SDFFE_PP0P_",
+    "vertices_count[4]$_SDFFE_PP0P_",
+    "vertices_count[5]$_SDFFE_PP0P_",
+    "vertices_count[6]$_SDFFE_PP0P_",
+    "vertices_count[7]$_SDFFE_PP0P_",
+    "vertices_count[8]$_SDFFE_PP0P_",
+    "vertices_count[9]$_SDFFE_PP0P_",
+    "hold20006",
+    "hold20008",
+    "hold20009",
+    "hold20211",
+    "hold20214",
+    "hold20215",
+    "hold20216",
+    "hold20218",
+    "hold20220",
+    "hold20221",
+    "hold20222",
+    "hold20224",
+    "hold20225",
+    "hold20228",
+    "hold20231",
+    "hold9010",
+    "hold9011",
+    "hold9049",
+    "hold9063",
+    "hold9067",
+    "hold9093",
+    "hold9105",
+    "hold9109",
+    "hold9123",
+    "hold9127",
+    "hold9137",
+    "hold9149",
+    "hold9153",
+    "hold9177",
+    "hold9192",
+    "hold9204",
+    "hold9217",
+    "rebuffer1571",
+    "rebuffer2214",
+    "rebuffer2215",
+    "rebuffer917",
+    "u_axi_regs._0333_",
+    "u_axi_regs._0334_",
+    "u_axi_regs._0335_",
+    "u_axi_regs._0336_",
+    "u_axi_regs._0338_",
+    "u_axi_regs._0339_",
+    "u_axi_regs._0341_",
+    "u_axi_regs._0342_",
+    "u_axi_regs._0343_",
+    "u_axi_regs._0346_",
+    "u_axi_regs._0347_",
+    "u_axi_regs._0348_",
+    "u_axi_regs._0349_",
+    "u_axi_regs._0350_",
+    "u_axi_regs._0351_",
+    "u_axi_regs._0353_",
+    "u_axi_regs._0354_",
+    "u_axi_regs._0355_",
+    "u_axi_regs._0356_",
+    "u_axi_regs._0357_",
+    "u_axi_regs._0358_",
+    "u_axi_regs._0359_",
+    "u_axi_regs._0360_",
+    "u_axi_regs._0361_",
+    "u_axi_regs._0362_",
+    "u_axi_regs._0363_",
+    "u_axi_regs._0364_",
+    "u_axi_regs._0365_",
+    "u_axi_regs._0366_",
+    "u_axi_regs._0367_",
+    "u_axi_regs._0368_",
+    "u_axi_regs._0369_",
+    "u_axi_regs._0370_",
+    "u_axi_regs._0372_",
+    "u_axi_regs._0373_",
+    "u_axi_regs._0374_",
+    "u_axi_regs._0375_",
+    "u_axi_regs._0376_",
+    "u_axi_regs._0377_",
+    "u_axi_regs._0378_",
+    "u_axi_regs._0379_",
+    "u_axi_regs._0380_",
+    "u_axi_regs._0381_",
+    "u_axi_regs._0382_",
+    "u_axi_regs._0383_",
+    "u_axi_regs._0384_",
+    "u_axi_regs._0385_",
+    "u_axi_regs._0386_",
+    "u_axi_regs._0387_",
+    "u_axi_regs._0388_",
+    "u_axi_regs._0389_",
+    "u_axi_regs._0390_",
+    "u_axi_regs._0391_",
+    "u_axi_regs._0392_",
+    "u_axi_regs._0393_",
+    "u_axi_regs._0394_",
+    "u_axi_regs._0395_",
+    "u_axi_regs._0396_",
+    "u_axi_regs._0397_",
+    "u_axi_regs._0398_",
+    "u_axi_regs._0399_",
+    "u_axi_regs._0400_",
+    "u_axi_regs._0401_",
+    "u_axi_regs._0402_",
+    "u_axi_regs._0403_",
+    "u_axi_regs._0404_",
+    "u_axi_regs._0405_",
+    "u_axi_regs._0406_",
+    "u_axi_regs._0407_",
+    "u_axi_regs._0408_",
+    "u_axi_regs._0409_",
+    "u_axi_regs._0410_",
+    "u_axi_regs._0411_",
+    "u_axi_regs._0412_",
+    "u_axi_regs._0413_",
+    "u_axi_regs._0414_",
+    "u_axi_regs._0415_",
+    "u_axi_regs._0416_",
+    "u_axi_regs._0417_",
+]
+# End of the ECO's cells
+
+# ----------------------------------------------------------------------------
 # Logic structure
 # ----------------------------------------------------------------------------
 [[allow]]
@@ -94,223 +240,74 @@ reason = "a stub word's bits 31:26 are ignored, and so are bits 1:0 of the AXI4-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Feed points at the chip's bump sites over the block: a 20 um lattice with
+# Feed points at the chip's bump sites over the block: a 40 um lattice with
 # VDD and VSS in a checkerboard, three points across each bump's footprint on
-# the M9 strap of its net (scripts/bump_sources.tcl writes them).
+# the M9 strap of its net. Written by scripts/bump_sources.tcl with
+# BUMP_PITCH=40 on the routed DEF.
 [power]
 sources.VDD = [
     ["M9", 7.600, 6.000],
     ["M9", 7.600, 10.000],
     ["M9", 7.600, 14.000],
-    ["M9", 7.600, 46.000],
-    ["M9", 7.600, 50.000],
-    ["M9", 7.600, 54.000],
     ["M9", 7.600, 86.000],
     ["M9", 7.600, 90.000],
     ["M9", 7.600, 94.000],
-    ["M9", 7.600, 126.000],
-    ["M9", 7.600, 130.000],
-    ["M9", 7.600, 134.000],
-    ["M9", 27.600, 26.000],
-    ["M9", 27.600, 30.000],
-    ["M9", 27.600, 34.000],
-    ["M9", 27.600, 66.000],
-    ["M9", 27.600, 70.000],
-    ["M9", 27.600, 74.000],
-    ["M9", 27.600, 106.000],
-    ["M9", 27.600, 110.000],
-    ["M9", 27.600, 114.000],
-    ["M9", 47.600, 6.000],
-    ["M9", 47.600, 10.000],
-    ["M9", 47.600, 14.000],
     ["M9", 47.600, 46.000],
     ["M9", 47.600, 50.000],
     ["M9", 47.600, 54.000],
-    ["M9", 47.600, 86.000],
-    ["M9", 47.600, 90.000],
-    ["M9", 47.600, 94.000],
     ["M9", 47.600, 126.000],
     ["M9", 47.600, 130.000],
     ["M9", 47.600, 134.000],
-    ["M9", 67.600, 26.000],
-    ["M9", 67.600, 30.000],
-    ["M9", 67.600, 34.000],
-    ["M9", 67.600, 66.000],
-    ["M9", 67.600, 70.000],
-    ["M9", 67.600, 74.000],
-    ["M9", 67.600, 106.000],
-    ["M9", 67.600, 110.000],
-    ["M9", 67.600, 114.000],
     ["M9", 87.600, 6.000],
     ["M9", 87.600, 10.000],
     ["M9", 87.600, 14.000],
-    ["M9", 87.600, 46.000],
-    ["M9", 87.600, 50.000],
-    ["M9", 87.600, 54.000],
     ["M9", 87.600, 86.000],
     ["M9", 87.600, 90.000],
     ["M9", 87.600, 94.000],
-    ["M9", 87.600, 126.000],
-    ["M9", 87.600, 130.000],
-    ["M9", 87.600, 134.000],
-    ["M9", 107.600, 26.000],
-    ["M9", 107.600, 30.000],
-    ["M9", 107.600, 34.000],
-    ["M9", 107.600, 66.000],
-    ["M9", 107.600, 70.000],
-    ["M9", 107.600, 74.000],
-    ["M9", 107.600, 106.000],
-    ["M9", 107.600, 110.000],
-    ["M9", 107.600, 114.000],
-    ["M9", 127.600, 6.000],
-    ["M9", 127.600, 10.000],
-    ["M9", 127.600, 14.000],
     ["M9", 127.600, 46.000],
     ["M9", 127.600, 50.000],
     ["M9", 127.600, 54.000],
-    ["M9", 127.600, 86.000],
-    ["M9", 127.600, 90.000],
-    ["M9", 127.600, 94.000],
     ["M9", 127.600, 126.000],
     ["M9", 127.600, 130.000],
     ["M9", 127.600, 134.000],
-    ["M9", 147.600, 26.000],
-    ["M9", 147.600, 30.000],
-    ["M9", 147.600, 34.000],
-    ["M9", 147.600, 66.000],
-    ["M9", 147.600, 70.000],
-    ["M9", 147.600, 74.000],
-    ["M9", 147.600, 106.000],
-    ["M9", 147.600, 110.000],
-    ["M9", 147.600, 114.000],
     ["M9", 167.600, 6.000],
     ["M9", 167.600, 10.000],
     ["M9", 167.600, 14.000],
-    ["M9", 167.600, 46.000],
-    ["M9", 167.600, 50.000],
-    ["M9", 167.600, 54.000],
     ["M9", 167.600, 86.000],
     ["M9", 167.600, 90.000],
     ["M9", 167.600, 94.000],
-    ["M9", 167.600, 126.000],
-    ["M9", 167.600, 130.000],
-    ["M9", 167.600, 134.000],
-    ["M9", 187.600, 26.000],
-    ["M9", 187.600, 30.000],
-    ["M9", 187.600, 34.000],
-    ["M9", 187.600, 66.000],
-    ["M9", 187.600, 70.000],
-    ["M9", 187.600, 74.000],
-    ["M9", 187.600, 106.000],
-    ["M9", 187.600, 110.000],
-    ["M9", 187.600, 114.000],
 ]
 sources.VSS = [
-    ["M9", 12.400, 26.000],
-    ["M9", 12.400, 30.000],
-    ["M9", 12.400, 34.000],
-    ["M9", 12.400, 66.000],
-    ["M9", 12.400, 70.000],
-    ["M9", 12.400, 74.000],
-    ["M9", 12.400, 106.000],
-    ["M9", 12.400, 110.000],
-    ["M9", 12.400, 114.000],
-    ["M9", 32.400, 6.000],
-    ["M9", 32.400, 10.000],
-    ["M9", 32.400, 14.000],
-    ["M9", 32.400, 46.000],
-    ["M9", 32.400, 50.000],
-    ["M9", 32.400, 54.000],
-    ["M9", 32.400, 86.000],
-    ["M9", 32.400, 90.000],
-    ["M9", 32.400, 94.000],
-    ["M9", 32.400, 126.000],
-    ["M9", 32.400, 130.000],
-    ["M9", 32.400, 134.000],
-    ["M9", 52.400, 26.000],
-    ["M9", 52.400, 30.000],
-    ["M9", 52.400, 34.000],
-    ["M9", 52.400, 66.000],
-    ["M9", 52.400, 70.000],
-    ["M9", 52.400, 74.000],
-    ["M9", 52.400, 106.000],
-    ["M9", 52.400, 110.000],
-    ["M9", 52.400, 114.000],
-    ["M9", 72.400, 6.000],
-    ["M9", 72.400, 10.000],
-    ["M9", 72.400, 14.000],
-    ["M9", 72.400, 46.000],
-    ["M9", 72.400, 50.000],
-    ["M9", 72.400, 54.000],
-    ["M9", 72.400, 86.000],
-    ["M9", 72.400, 90.000],
-    ["M9", 72.400, 94.000],
-    ["M9", 72.400, 126.000],
-    ["M9", 72.400, 130.000],
-    ["M9", 72.400, 134.000],
-    ["M9", 92.400, 26.000],
-    ["M9", 92.400, 30.000],
-    ["M9", 92.400, 34.000],
-    ["M9", 92.400, 66.000],
-    ["M9", 92.400, 70.000],
-    ["M9", 92.400, 74.000],
-    ["M9", 92.400, 106.000],
-    ["M9", 92.400, 110.000],
-    ["M9", 92.400, 114.000],
-    ["M9", 112.400, 6.000],
-    ["M9", 112.400, 10.000],
-    ["M9", 112.400, 14.000],
-    ["M9", 112.400, 46.000],
-    ["M9", 112.400, 50.000],
-    ["M9", 112.400, 54.000],
-    ["M9", 112.400, 86.000],
-    ["M9", 112.400, 90.000],
-    ["M9", 112.400, 94.000],
-    ["M9", 112.400, 126.000],
-    ["M9", 112.400, 130.000],
-    ["M9", 112.400, 134.000],
-    ["M9", 132.400, 26.000],
-    ["M9", 132.400, 30.000],
-    ["M9", 132.400, 34.000],
-    ["M9", 132.400, 66.000],
-    ["M9", 132.400, 70.000],
-    ["M9", 132.400, 74.000],
-    ["M9", 132.400, 106.000],
-    ["M9", 132.400, 110.000],
-    ["M9", 132.400, 114.000],
-    ["M9", 152.400, 6.000],
-    ["M9", 152.400, 10.000],
-    ["M9", 152.400, 14.000],
-    ["M9", 152.400, 46.000],
-    ["M9", 152.400, 50.000],
-    ["M9", 152.400, 54.000],
-    ["M9", 152.400, 86.000],
-    ["M9", 152.400, 90.000],
-    ["M9", 152.400, 94.000],
-    ["M9", 152.400, 126.000],
-    ["M9", 152.400, 130.000],
-    ["M9", 152.400, 134.000],
-    ["M9", 172.400, 26.000],
-    ["M9", 172.400, 30.000],
-    ["M9", 172.400, 34.000],
-    ["M9", 172.400, 66.000],
-    ["M9", 172.400, 70.000],
-    ["M9", 172.400, 74.000],
-    ["M9", 172.400, 106.000],
-    ["M9", 172.400, 110.000],
-    ["M9", 172.400, 114.000],
-    ["M9", 192.400, 6.000],
-    ["M9", 192.400, 10.000],
-    ["M9", 192.400, 14.000],
-    ["M9", 192.400, 46.000],
-    ["M9", 192.400, 50.000],
-    ["M9", 192.400, 54.000],
-    ["M9", 192.400, 86.000],
-    ["M9", 192.400, 90.000],
-    ["M9", 192.400, 94.000],
-    ["M9", 192.400, 126.000],
-    ["M9", 192.400, 130.000],
-    ["M9", 192.400, 134.000],
+    ["M9", 12.400, 46.000],
+    ["M9", 12.400, 50.000],
+    ["M9", 12.400, 54.000],
+    ["M9", 12.400, 126.000],
+    ["M9", 12.400, 130.000],
+    ["M9", 12.400, 134.000],
+    ["M9", 52.400, 6.000],
+    ["M9", 52.400, 10.000],
+    ["M9", 52.400, 14.000],
+    ["M9", 52.400, 86.000],
+    ["M9", 52.400, 90.000],
+    ["M9", 52.400, 94.000],
+    ["M9", 92.400, 46.000],
+    ["M9", 92.400, 50.000],
+    ["M9", 92.400, 54.000],
+    ["M9", 92.400, 126.000],
+    ["M9", 92.400, 130.000],
+    ["M9", 92.400, 134.000],
+    ["M9", 132.400, 6.000],
+    ["M9", 132.400, 10.000],
+    ["M9", 132.400, 14.000],
+    ["M9", 132.400, 86.000],
+    ["M9", 132.400, 90.000],
+    ["M9", 132.400, 94.000],
+    ["M9", 172.400, 46.000],
+    ["M9", 172.400, 50.000],
+    ["M9", 172.400, 54.000],
+    ["M9", 172.400, 126.000],
+    ["M9", 172.400, 130.000],
+    ["M9", 172.400, 134.000],
 ]
 
 # ----------------------------------------------------------------------------
@@ -327,6 +324,11 @@ fails = "bench"
 # table word written across it.
 [[fault]]
 patch = "tests/faults/staging_cleared_by_core_reset.patch"
+fails = "bench"
+
+# A vertex counter that never increments leaves VERTICES at 0.
+[[fault]]
+patch = "tests/faults/vertices_counter_stopped.patch"
 fails = "bench"
 
 # Without the phase counter's reset, control outputs stay unknown after reset.
