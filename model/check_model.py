@@ -8,10 +8,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mtf_refit_model import (LaneState, ModelError, StatusCounters, Track, curvature_bin, entry_opportunities,
-                             gain_address, predicted_chambers, propagate, rank_order, refit_step, seed_state,
-                             select_stub, seven_best, stored_stub, stub_word, table_word, track_word, vertex_fit,
-                             vertex_word)
+from mtf_refit_model import (LaneState, Track, curvature_bin, entry_opportunities, gain_address, predicted_chambers,
+                             propagate, rank_order, refit_step, seed_state, select_stub, seven_best, stored_stub,
+                             stub_word, table_word, track_word, vertex_fit, vertex_word)
 
 failures = 0
 
@@ -123,29 +122,6 @@ expect("seven best", [track.cycle for track in seven_best(tracks)], [109, 103, 1
 expect("track word", track_word(LaneState(-2, -1, 0x0123, 0b101), 21, 9, 15), 0xF9AD_FFFF_0123_FFFE)
 expect("track word, rank 0", track_word(LaneState(0, 0, 0, 0b010), 0, 0, 1), 0x1002_0000_0000_0000)
 expect("vertex word", vertex_word(-358, 106, 2, 5, 3, 0, 17), 0x88EA_006A_FE9A)
-
-# Status counters
-# 3121 crossings of 21 vertices give 65541 = 0x10005, so VERTICES wraps to 5;
-# a saturating counter stops at 0xFFFF
-counters = StatusCounters()
-for number in range(3121 * 21):
-    counters.event("VERTICES", 100 + number, 110 + number)
-    counters.event("NBR_DROP", 100 + number, 110 + number)
-last = 110 + 3121 * 21
-expect("VERTICES wraps", counters.value("VERTICES", last, last + 18), 5)
-expect("NBR_DROP saturates", counters.value("NBR_DROP", last, last + 18), 0xFFFF)
-
-# rst_n low in cycles 99998 and 99999, so the core reset register holds 0 in
-# 99999 and 100000 and R = 100000; a read from R on sees 0, one from 99998 may not
-counters.reset(99999)
-expect("VERTICES in the first cycle after a core reset", counters.value("VERTICES", 100000, 100018), 0)
-counters.event("VERTICES", 100200, 100210)
-expect("VERTICES counts again", counters.value("VERTICES", 100211, 100229), 1)
-try:
-    counters.value("VERTICES", 99990, 100008)
-    expect("read across a core reset", "a value", "an error")
-except ModelError:
-    expect("read across a core reset", "an error", "an error")
 
 if failures:
     print(f"{failures} check(s) failed")

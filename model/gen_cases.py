@@ -203,18 +203,14 @@ class Traffic:
         self.add(2, earliest, table_address(bank, word, 0), note=note)
         self.add(2, earliest, table_address(bank, word, 1), note=note)
 
-    def status_reads(self, train_first, after):
-        """Status reads, one per crossing; gives the strobe after the last."""
+    def close(self, train_first, after):
+        """Status reads, one per crossing, then the end of the case."""
         after = max(after, self.cursor - 6)
         strobe = train_first + 25 * max(0, -(-(after - train_first) // 25))
         for address in STATUS_REGISTERS:
             self.add(2, strobe + 6, address, note="status", exact=True)
             strobe += 25
-        return strobe
-
-    def close(self, train_first, after):
-        """Status reads, then the end of the case."""
-        self.cycles = self.status_reads(train_first, after) + 60
+        self.cycles = strobe + 60
 
     # Files
     def stimulus(self):
@@ -755,67 +751,10 @@ def build_dense(rng, tables, start, words):
         else:
             seeds = choose_seeds(rng, rng.randint(6, 12), 95)
             traffic.crossing(strobe, seeds, neighbor, own_noise=(2, 5), neighbor_noise=(6, 10))
-    after = traffic.status_reads(start, strobes[-1] + 180)
-    for strobe in range(strobes[-1] + 25, after, 25):
+    traffic.close(start, strobes[-1] + 180)
+    for strobe in range(strobes[-1] + 25, traffic.cycles, 25):
         traffic.neighbor_strobes.add(strobe + 6)
-    vertex_run(traffic, after)
     return traffic
-
-
-# Seven tracks or more give all 21 pairs, so 3120 full crossings and one of
-# six tracks (15 pairs) bring VERTICES from 0 to 0xFFFF.
-VERTEX_WRAP_CROSSINGS = 3120
-FULL_SEEDS = 8
-LAST_SEEDS = 6
-
-
-def vertex_run(traffic, first_strobe):
-    """VERTICES across a core reset, a long run to its wrap and AXI resets."""
-    rng = traffic.rng
-    add = traffic.add
-
-    # Core reset in mid-traffic. The third crossing has five seeds, so that
-    # the reset starts in the gap after its ten vertices, with no strobe
-    # next to it.
-    reset_first = even_ceiling(first_strobe + 2 * 25 + 171)
-    strobe = first_strobe
-    while strobe <= reset_first - 2:
-        count = 5 if strobe == first_strobe + 50 else FULL_SEEDS
-        traffic.crossing(strobe, choose_seeds(rng, count, 95), None, own_last=reset_first - 2)
-        strobe += 25
-    first, _ = traffic.trains[-1]
-    traffic.trains[-1] = (first, reset_first - 1)
-    traffic.core_reset(reset_first, 2)
-    reset_end = reset_first + 2
-    add(2, reset_end, 0x001C, note="VERTICES, first access after the core reset", exact=True)
-
-    # Full crossings up to 0xFFFF, then a pause for the read
-    train_first = reset_end + 4
-    traffic.train(train_first)
-    strobe = train_first
-    for number in range(VERTEX_WRAP_CROSSINGS + 1):
-        count = FULL_SEEDS if number < VERTEX_WRAP_CROSSINGS else LAST_SEEDS
-        traffic.crossing(strobe, choose_seeds(rng, count, 95), None, own_noise=(0, 1))
-        strobe += 25
-    last = strobe - 25
-    for strobe in (last + 25, last + 50):
-        traffic.crossing(strobe, [], None, own_noise=(3, 6))
-    add(2, last + 186, 0x001C, note="VERTICES before the wrap", exact=True)
-
-    # Wrapping crossing, an AXI reset in its vertex stream and one just after
-    wrap = last + 75
-    traffic.crossing(wrap, choose_seeds(rng, FULL_SEEDS, 95), None)
-    for strobe in (wrap + 25, wrap + 50):
-        traffic.crossing(strobe, [], None, own_noise=(3, 6))
-    traffic.axi_reset(even_ceiling(wrap + 164))
-    axi_first = even_ceiling(wrap + 182)
-    traffic.axi_reset(axi_first)
-    add(2, axi_first + 4, 0x001C, note="VERTICES, first access after the AXI reset", exact=True)
-
-    # Counting on after the wrap
-    for strobe in (wrap + 75, wrap + 100):
-        traffic.crossing(strobe, choose_seeds(rng, FULL_SEEDS, 95), None)
-    traffic.close(train_first, wrap + 100 + 180)
 
 
 # --------------------------------------------------------------------------

@@ -28,7 +28,7 @@ REGISTERS = {
     0x10: "NBR_DROP",
     0x14: "CROSSINGS",
     0x18: "TRACKS",
-    0x1C: "VERTICES",
+    0x1C: "NONE",
 }
 
 # Access time bounds in clk cycles, from presentation to response. A table
@@ -448,11 +448,9 @@ class StatusCounters:
     def event(self, name, first, last, amount=1):
         self.epochs[-1][1].append((name, first, last, amount))
 
-    # Every counter reads 0 from the second cycle in which the core reset
-    # register holds 0, so the next epoch starts there.
-    def reset(self, start):
-        self.resets.append((start - 1, start))
-        self.epochs.append((start + 1, []))
+    def reset(self, start, end):
+        self.resets.append((start - 1, end + 1))
+        self.epochs.append((end + 2, []))
 
     def value(self, name, first, last):
         for start, end in self.resets:
@@ -640,7 +638,7 @@ class RefitModel:
                     name = REGISTERS[address]
                     if name == "ID":
                         data = IDENTITY
-                    else:
+                    elif name != "NONE":
                         self.register_reads.append((op, name, present, complete))
             elif table:
                 bank = (address >> 11) & 7
@@ -711,7 +709,8 @@ class RefitModel:
         for order, action, payload in self.events.get(cycle, []):
             if action in ("track", "vertex"):
                 raise ModelError(f"{action} due in cycle {cycle}, the first cycle of a core reset")
-        self.counters.reset(cycle)
+        rising = next(rising for falling, rising in self.core_resets if falling == cycle - 1)
+        self.counters.reset(cycle, rising)
         self.statistics["core resets"] += 1
         self.clear_core(cycle)
 
@@ -893,7 +892,6 @@ class RefitModel:
                     self.emit_track(cycle, payload)
                 elif action == "vertex":
                     self.vertices.append((cycle, payload))
-                    self.counters.event("VERTICES", cycle - 2, cycle + 10)
                 elif action == "pairs":
                     self.fit_pairs(cycle, payload)
         for cycle, events in self.events.items():
@@ -902,7 +900,7 @@ class RefitModel:
                     raise ModelError(f"{action} due in cycle {cycle}, after the end of the case")
         self.finish_register_reads()
         counters = {name: self.counters.final(name) for name in
-                    ("SEED_DROP", "OWN_DROP", "NBR_DROP", "CROSSINGS", "TRACKS", "VERTICES")}
+                    ("SEED_DROP", "OWN_DROP", "NBR_DROP", "CROSSINGS", "TRACKS")}
         self.statistics["tracks"] = len(self.tracks)
         self.statistics["vertices"] = len(self.vertices)
         return Result(self.tracks, self.vertices, self.exchange, self.operations, self.tables.lane_words,

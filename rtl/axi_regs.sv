@@ -46,8 +46,7 @@ module axi_regs #(
   input  logic [15:0] own_drop_count,
   input  logic [15:0] nbr_drop_count,
   input  logic [15:0] crossings_count,
-  input  logic [15:0] tracks_count,
-  input  logic [15:0] vertices_count
+  input  logic [15:0] tracks_count
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D544631;
@@ -108,7 +107,7 @@ module axi_regs #(
       3'd4:    register_value = {16'd0, nbr_drop_count};
       3'd5:    register_value = {16'd0, crossings_count};
       3'd6:    register_value = {16'd0, tracks_count};
-      3'd7:    register_value = {16'd0, vertices_count};
+      default: register_value = 32'd0;
     endcase
   end
 

@@ -529,20 +529,6 @@ module mtf_refit #(
   );
 
   // --------------------------------------------------------------------------
-  // Vertex counter
-  // --------------------------------------------------------------------------
-
-  logic [15:0]       vertices_count;
-
-  always_ff @(posedge clk) begin
-    if (!core_resetn) begin
-      vertices_count <= '0;
-    end else if (vtx_valid) begin
-      vertices_count <= vertices_count + 16'd1;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // AXI4-Lite slave
   // --------------------------------------------------------------------------
 
@@ -583,8 +569,7 @@ module mtf_refit #(
     .own_drop_count  (own_drop_count),
     .nbr_drop_count  (nbr_drop_count),
     .crossings_count (crossings_count),
-    .tracks_count    (tracks_count),
-    .vertices_count  (vertices_count)
+    .tracks_count    (tracks_count)
   );
 
 endmodule
