@@ -10,7 +10,8 @@ SHELL        := /bin/bash
 TOP          := mtf_refit
 DESIGN_JSON  ?= design.json
 FLOW_DIR     ?= build/flow
-SIGNOFF      := signoff/mtf_refit.toml
+SIGNOFF      ?= signoff/mtf_refit.toml
+SIGNOFF_OUT   = build/signoff/$(basename $(notdir $(SIGNOFF)))
 PYTHON       ?= python3
 
 include tools/tools.mk
@@ -116,8 +117,8 @@ $(NETLIST): $(STAMPS)/synth.key
 # ----------------------------------------------------------------------------
 # The stages up to placement time the slow corner; from the clock tree on,
 # hold is repaired at the fast corner too. The final stage fills the routed
-# database that FINAL_FROM names: the ECO's, or the full flow's for the base.
-FINAL_FROM ?= 7_2_eco_route
+# database that FINAL_FROM names: the flow's own, or the ECO's.
+FINAL_FROM ?= 5_route
 export FINAL_FROM
 
 # $(call layout_rule,STAGE,SCRIPT,INPUTS,CORNERS)
@@ -150,65 +151,91 @@ route: $(FLOW_DIR)/5_route.def
 final: $(FLOW_DIR)/6_final.def
 
 # ----------------------------------------------------------------------------
-# Base of the ECO: the layout of release 1.0
+# Release 1.0
 # ----------------------------------------------------------------------------
-# Release 1.1 adds the VERTICES counter by an ECO on the routed database of
-# release 1.0. That layout is built again from the present RTL with the
-# change reversed, and its DEF must equal release 1.0's byte for byte.
-BASE_DIR    := build/base
-BASE_FLOW   := $(BASE_DIR)/flow
-BASE_PATCH  := eco/vertices_counter.patch
-BASE_HASHES := eco/release_1_0.sha256
-BASE_RTL    := $(addprefix $(BASE_DIR)/,$(RTL_FILES))
+# The flow above, on the RTL in rtl/, builds the layout of release 1.0. Its
+# routed and final DEF must equal that release's byte for byte.
+RELEASE_HASHES := eco/release_1_0.sha256
 
-# $(call base_make,TARGETS)
-base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) RTL_FILES="$(BASE_RTL)" FINAL_FROM=5_route $(1)
-
-# $(call base_same,FILE)
-define base_same
-	@grep ' $(1)$$' $(BASE_HASHES) | { cd $(BASE_FLOW) && sha256sum --check --strict; } || \
-	    { echo "FAIL  $(BASE_FLOW)/$(1) differs from release 1.0's"; exit 1; }
+# $(call same_as_release,FILE)
+define same_as_release
+	@grep ' $(1)$$' $(RELEASE_HASHES) | { cd $(FLOW_DIR) && sha256sum --check --strict; } || \
+	    { echo "FAIL  $(FLOW_DIR)/$(1) differs from release 1.0's"; exit 1; }
 endef
 
-ifneq ($(FLOW_DIR),$(BASE_FLOW))
-$(BASE_DIR)/keys/rtl.key: FORCE
-	$(call content_key,$(RTL_FILES) $(BASE_PATCH),)
+.PHONY: release-1.0 base-route
+release-1.0: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
+	$(call same_as_release,5_route.def)
+	$(call same_as_release,6_final.def)
 
-$(BASE_RTL) &: $(BASE_DIR)/keys/rtl.key
-	rm -rf $(BASE_DIR)/rtl && cp -r rtl $(BASE_DIR)/
-	patch -s -R -p1 -d $(BASE_DIR) < $(BASE_PATCH)
-
-.PHONY: base-route release-1.0
-base-route: $(BASE_RTL)
-	$(call base_make,$(BASE_FLOW)/5_route.def)
-	$(call base_same,5_route.def)
-
-# The whole layout of release 1.0, with its GDS
-release-1.0: $(BASE_RTL)
-	$(call base_make,$(BASE_FLOW)/6_final.gds $(BASE_FLOW)/6_final.v)
-	$(call base_same,5_route.def)
-	$(call base_same,6_final.def)
-
-$(BASE_FLOW)/5_route.def $(BASE_FLOW)/5_route.odb $(BASE_FLOW)/3_place.v: base-route ;
-
-# The ECO: the new netlist's changed cones put into the base's routed
-# database, then placed, clocked, stitched, repaired and routed
-ECO_BASE := $(BASE_FLOW)/5_route.odb
-export ECO_BASE
-
-$(eval $(call layout_rule,7_2_eco_route,flow/eco.tcl scripts/eco_cones.py,$(BASE_FLOW)/5_route.def $(NETLIST),slow fast))
-
-.PHONY: eco
-eco: $(FLOW_DIR)/7_2_eco_route.def
+base-route: $(FLOW_DIR)/5_route.def
+	$(call same_as_release,5_route.def)
 
 # Fingerprints of release 1.0's routed and final DEF, from a build of its
-# own commit: make base-hashes RELEASE_FLOW=FOLDER
-.PHONY: base-hashes
-base-hashes:
+# own commit: make release-hashes RELEASE_FLOW=FOLDER
+.PHONY: release-hashes
+release-hashes:
 	@test -n "$(RELEASE_FLOW)" || { echo "RELEASE_FLOW is the flow folder of a build of release 1.0"; exit 1; }
-	{ echo '# SHA-256 of the routed and final DEF of release 1.0, written by make base-hashes'; \
-	  cd $(RELEASE_FLOW) && sha256sum 5_route.def 6_final.def; } > $(BASE_HASHES).new
-	mv $(BASE_HASHES).new $(BASE_HASHES)
+	{ echo '# SHA-256 of the routed and final DEF of release 1.0, written by make release-hashes'; \
+	  cd $(RELEASE_FLOW) && sha256sum 5_route.def 6_final.def; } > $(RELEASE_HASHES).new
+	mv $(RELEASE_HASHES).new $(RELEASE_HASHES)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the VERTICES counter by ECO
+# ----------------------------------------------------------------------------
+# The RTL and test changes are patches in eco/, applied to a copy of the
+# design's sources, whose cases are generated again by the patched model.
+# The ECO works on the routed database of release 1.0, in a flow folder of
+# its own, and has its own sign-off configuration.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_PATCHES := eco/vertices_counter.patch eco/vertices_tests.patch
+ECO_FAULTS  := $(sort $(wildcard tests/faults/*.patch eco/faults/*.patch))
+ECO_INPUTS   = $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json)
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SIGNOFF := signoff/mtf_refit_eco.toml
+
+# $(call eco_make,TARGETS)
+eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" SIGNOFF=$(ECO_SIGNOFF) \
+	FINAL_FROM=7_2_eco_route ECO_BASE=$(FLOW_DIR)/5_route.odb BASE_FLOW=$(FLOW_DIR) $(1)
+
+ifeq ($(ECO_BASE),)
+$(ECO_DIR)/keys/src.key: FORCE
+	$(call content_key,$(ECO_INPUTS) $(ECO_PATCHES) $(ECO_FAULTS) scripts/eco_design.py,$(ECO_SRC))
+
+# Fault patches of the copy name its files.
+$(ECO_SRC)/design.json: $(ECO_DIR)/keys/src.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/faults
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	for change in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$change || exit 1; done
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(ECO_DIR))/cases.log
+	for fault in $(ECO_FAULTS); do \
+	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(ECO_SRC)/#' $$fault > $(ECO_SRC)/faults/$$(basename $$fault) || exit 1; done
+	$(PYTHON) scripts/eco_design.py --prefix $(ECO_SRC) design.json > $@.new
+	mv $@.new $@
+
+.PHONY: eco-src eco eco-final eco-model-check eco-reset-check
+eco-src: $(ECO_SRC)/design.json
+
+eco: eco-src base-route
+	$(call eco_make,$(ECO_FLOW)/7_2_eco_route.def)
+
+eco-final: eco-src base-route
+	$(call eco_make,$(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v)
+
+eco-model-check: eco-src
+	cd $(ECO_SRC) && $(PYTHON) model/check_model.py
+
+# The four-state reset check on the copy as it stands, so that a fault
+# planted in it is kept
+eco-reset-check:
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks
+else
+# Inside the ECO's flow folder: new cones into the base's routed database,
+# then placed, clocked, stitched, repaired and routed
+export ECO_BASE
+$(eval $(call layout_rule,7_2_eco_route,flow/eco.tcl scripts/eco_cones.py,$(ECO_BASE:.odb=.def) $(NETLIST),slow fast))
 endif
 
 # ----------------------------------------------------------------------------
@@ -293,8 +320,8 @@ model-check:
 
 # Lock, design, bench, coverage and mutants of the sign-off
 .PHONY: function
-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
+function: eco-src
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 .PHONY: lane-check
 lane-check:
@@ -328,7 +355,7 @@ reset-check-bad: $(RESET_DIR)/files.f
 
 # Everything that CI runs
 .PHONY: ci
-ci: tools-present model-check function lane-check reset-check reset-check-bad ci-layout
+ci: tools-present model-check eco-model-check function lane-check reset-check reset-check-bad ci-layout
 
 # ----------------------------------------------------------------------------
 # Views
@@ -363,7 +390,7 @@ HANDOFF := build/handoff
 # The views read sign-off's own extraction of the routed database, which
 # its run leaves in its folder; the router's extraction has about 10% more
 # wire capacitance. Sign-off extracts once for all corners.
-HANDOFF_SPEF := build/signoff/$(TOP)/parasitics/SS.spef
+HANDOFF_SPEF := $(SIGNOFF_OUT)/parasitics/SS.spef
 
 $(HANDOFF_SPEF):
 	@echo "$@ is written by the sign-off run: run make signoff first"; exit 1
@@ -391,12 +418,16 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-signoff: final $(MACRO_LIBS) frozen-except frozen-except-bad
-	signoff run $(SIGNOFF)
-	$(MAKE) own-checks check-floorplan-routed lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad
+# Release 1.0 is built and proved equal to its release, then the ECO makes
+# release 1.1, which sign-off and the own checks judge.
+signoff: release-1.0 eco-final $(MACRO_LIBS)
+	$(call eco_make,frozen-except frozen-except-bad)
+	signoff run $(ECO_SIGNOFF) --out build/signoff/$(basename $(notdir $(ECO_SIGNOFF)))
+	$(call eco_make,own-checks check-floorplan-routed lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad)
 
-# The placed netlist of the SLVT check is the base's, since the ECO does
-# not place the design again.
+# The placed netlist of the SLVT check is the base's in the ECO's folder,
+# since the ECO does not place the design again.
+BASE_FLOW ?= $(FLOW_DIR)
 PLACED_NETLIST := $(BASE_FLOW)/3_place.v
 include scripts/checks.mk
 

@@ -211,11 +211,12 @@ listed below.
        through one 1.6 um strap pair a pitch.
      - serious
      - Two pairs of 2.0 um M8 and M9 straps a lattice pitch. M8 and M9
-       carry no signals, so routing is unchanged. The integration notes
-       state the 20 um lattice as a requirement on the chip, with the
-       current per bump.
-     - ``make ir-lattice`` and sign-off's IR check (runs r11, r12, r14
-       and r15)
+       carry no signals, so routing is unchanged. From release 1.1 the
+       sign-off feed points stand on the 40 um lattice, and the
+       integration notes state that lattice as the requirement on the
+       chip, with the current per bump.
+     - the own 40 um run of runs r11, r12, r14 and r15, and sign-off's IR
+       check at 40 um from run r18
    * - DR-20
      - The lookup slack table of commit ``a24a99a`` gave lane 0 a setup
        slack of +38.0 ps at SS on the layout of run r09, whose worst path

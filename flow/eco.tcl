@@ -469,7 +469,30 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_buffer_removal
 
+# Hold buffers go only on nets into the AXI4-Lite slave, whose staging to
+# access-data paths held release 1.0's worst hold, and into new cells, so
+# that the ECO leaves the lanes' wiring alone.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set open 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {[string match u_axi_regs.* $name] || ![dict exists $base_cells $name]} {
+            set open 1
+            break
+        }
+    }
+    if {!$open} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 detailed_placement
 check_placement
 global_route -end_incremental

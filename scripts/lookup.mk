@@ -7,7 +7,7 @@ LOOKUP_THREADS := 4
 LOOKUP_DOC     := doc/lookup_slack.rst
 
 # Sign-off's database, extraction and report, from the run just before
-LOOKUP_SIGNOFF := build/signoff/$(TOP)
+LOOKUP_SIGNOFF := $(SIGNOFF_OUT)
 
 # $(call lookup_timing,CORNER,OUT,SETTINGS)
 lookup_timing = LOOKUP_CORNER=$(1) LOOKUP_OUT=$(2) LOOKUP_THREADS=$(LOOKUP_THREADS) \
