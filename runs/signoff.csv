@@ -13,3 +13,17 @@ mtf_refit,setup_slack_ns,0.055434
 mtf_refit,synth_cells,45643
 mtf_refit,timed_endpoints,53744
 mtf_refit,wire_length_um,432144
+mtf_refit_eco,bench_cycles,4004
+mtf_refit_eco,bench_refits_per_kcycle,500
+mtf_refit_eco,cell_area_um2,9728.39
+mtf_refit_eco,core_area_um2,27650.1
+mtf_refit_eco,die_area_um2,28383.4
+mtf_refit_eco,excepted_endpoints,0
+mtf_refit_eco,exceptions,2
+mtf_refit_eco,hold_slack_ns,0.012787
+mtf_refit_eco,period_ns,1
+mtf_refit_eco,power_mw,66.7197
+mtf_refit_eco,setup_slack_ns,0.055252
+mtf_refit_eco,synth_cells,45686
+mtf_refit_eco,timed_endpoints,53808
+mtf_refit_eco,wire_length_um,435358

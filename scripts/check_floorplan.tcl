@@ -445,9 +445,9 @@ foreach problem [lrange $problems 0 9] {
 # ----------------------------------------------------------------------------
 # Power feed points
 # ----------------------------------------------------------------------------
-# The sign-off configuration feeds each rail at the bump sites; each point
-# must lie on a strap of its own net.
-set toml [file join $root signoff mtf_refit.toml]
+# The sign-off settings of both releases feed each rail at the bump sites,
+# and each point must lie on a strap of its own net.
+set toml [file join $root signoff mtf_refit.common.toml]
 set channel [open $toml]
 set text [read $channel]
 close $channel
