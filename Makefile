@@ -19,7 +19,8 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Design sources
 # ----------------------------------------------------------------------------
-RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+DESIGN_RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_FILES      ?= $(DESIGN_RTL)
 RTL_PARAMETERS ?=
 
 # ----------------------------------------------------------------------------
@@ -193,7 +194,7 @@ ECO_FLOW    := $(ECO_DIR)/flow
 ECO_PATCHES := eco/vertices_counter.patch eco/vertices_tests.patch
 ECO_FAULTS  := $(sort $(wildcard tests/faults/*.patch eco/faults/*.patch))
 ECO_INPUTS   = $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json)
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
 ECO_SIGNOFF := signoff/mtf_refit_eco.toml
 
 # $(call eco_make,TARGETS)

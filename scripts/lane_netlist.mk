@@ -110,7 +110,7 @@ lane-check-netlist-bad: $(LANE_PROBES_FILE)
 	rm -rf $(LANE_FAULT_DIR) && mkdir -p $(LANE_FAULT_DIR) && cp -r rtl $(LANE_FAULT_DIR)/
 	cd $(LANE_FAULT_DIR) && patch -s -p1 < $(abspath $(LANE_FAULT))
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(LANE_FAULT_DIR)/flow MACRO_LIB_DIR=$(LANE_FAULT_DIR)/macros \
-	    RTL_FILES="$(patsubst rtl/%,$(LANE_FAULT_DIR)/rtl/%,$(RTL_FILES))" THREADS=$(CHECK_THREADS) > $(LANE_FAULT_DIR)/synth.log 2>&1 || \
+	    RTL_FILES="$(patsubst rtl/%,$(LANE_FAULT_DIR)/rtl/%,$(DESIGN_RTL))" THREADS=$(CHECK_THREADS) > $(LANE_FAULT_DIR)/synth.log 2>&1 || \
 	    { tail -5 $(LANE_FAULT_DIR)/synth.log; exit 1; }
 	$(call lane_netlist_models,$(LANE_FAULT_NETLIST),$(LANE_FAULT_DIR),0)
 	$(call lane_netlist_build,$(LANE_FAULT_NETLIST),$(LANE_FAULT_DIR))
