@@ -216,7 +216,7 @@ listed below.
        integration notes state that lattice as the requirement on the
        chip, with the current per bump.
      - the own 40 um run of runs r11, r12, r14 and r15, and sign-off's IR
-       check at 40 um from run r18
+       check at 40 um from run r20
    * - DR-20
      - The lookup slack table of commit ``a24a99a`` gave lane 0 a setup
        slack of +38.0 ps at SS on the layout of run r09, whose worst path

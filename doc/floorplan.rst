@@ -11,7 +11,7 @@ mtf_refit floorplan note
 
 The die is 199.098 x 142.560 um (28,383 um2) and the core 196.938 x 140.400
 um, 1.08 um inside the die on every side. The starting utilization is 54.0%
-of the core and the routed utilization 64.2% (run r15). Coordinates below are
+of the core and the routed utilization 64.2% (run r20). Coordinates below are
 in um from the die's lower left corner, and a macro's position is its lower
 left corner.
 
@@ -201,23 +201,51 @@ not on the model. The scan shift mode has no model.
 6. Routed figures
 =================
 
-The routed figures of release 1.0 are given below (run r15). Clock figures
-are the mean arrival at the registers from the clock pin and the spread of
-the arrivals, midway between early and late, at each corner.
+The routed figures of release 1.1 are given below (run r20), with those of
+release 1.0 (run r15) where they differ. Clock figures are the mean arrival
+at the registers from the clock pin and the spread of the arrivals, midway
+between early and late, at each corner.
 
-============================= ================== ==================
-Figure                        SS                 FF
-============================= ================== ==================
-routed utilization            64.2%
-middle band density           54.9%
-``clk`` insertion delay       276.7 ps           165.5 ps
-``clk`` skew, registers       21.2 ps            17.0 ps
-``clk`` skew, with macros     36.8 ps            20.7 ps
-``axi_clk`` insertion delay   279.1 ps           163.2 ps
-``axi_clk`` skew              3.4 ps             2.6 ps
-============================= ================== ==================
+============================= ================== ================== ===============
+Figure                        SS                 FF                 Release 1.0
+============================= ================== ================== ===============
+routed utilization            64.2%                                 64.2%
+middle band density           55.0%                                 54.9%
+``clk`` insertion delay       276.8 ps           165.6 ps           276.7, 165.5 ps
+``clk`` skew, registers       29.3 ps            19.4 ps            21.2, 17.0 ps
+``clk`` skew, with macros     36.8 ps            20.7 ps            36.8, 20.7 ps
+``axi_clk`` insertion delay   279.3 ps           163.3 ps           279.1, 163.2 ps
+``axi_clk`` skew              3.7 ps             2.8 ps             3.4, 2.6 ps
+============================= ================== ================== ===============
 
 The insertion delays are the sign-off's, and the skews the project's own
-clock check, which reads the flow's extraction. The sign-off's own skew figure is
-22.5 ps at SS. The macros' clock pins hang on leaf buffers of the
-register tree, which reach them up to 16 ps after the latest register.
+clock check, which reads the flow's extraction. The sign-off's own skew
+figure is 28.6 ps at SS (22.5 ps in release 1.0). The macros' clock pins
+hang on leaf buffers of the register tree, which reach them up to 16 ps
+after the latest register.
+
+7. ECO of release 1.1
+=====================
+
+Release 1.1 adds the VERTICES counter by an ECO on the routed database of
+release 1.0. No cell of release 1.0 moved, changed size or left the clock
+tree. The ECO's cells are counted below (run r20).
+
+=============================== ==========
+Change                          Count
+=============================== ==========
+cells added                     204
+cells removed                   115
+cells resized or moved          0
+nets routed again               523
+=============================== ==========
+
+The added cells are the counter's 16 flip-flops, 172 gates of the new read
+cones of ``s_axi_rdata[15:0]``, one leaf buffer and 15 hold buffers. The
+removed cells are the gates and buffers of the old read cones. The counter
+sits by the AXI4-Lite slave, about (46, 95), where its read cones pull it.
+Its flip-flops share a new leaf buffer, a copy of the nearest leaf buffer
+of ``clk`` fed from the same net, which clocks them about 20 ps after the
+mean of the other registers and raises the ``clk`` skew above. They are
+stitched into the scan chain of ``u_lookup_xbar.return_step[4]``, which
+grows from 540 to 556 flip-flops.

@@ -36,13 +36,14 @@ edges on every other ``clk`` rising edge) must reach the block's pins within
 of every path between the two clocks, so the block's own sign-off covers it.
 Both clocks enter at the west edge. The chip balances its trees to the
 block's mean insertion delay from each clock pin to the registers, which is
-given below (run r15).
+given below for release 1.1 (run r20). Release 1.0 differs by at most
+0.2 ps.
 
 =========== ============= =============
 Clock       SS            FF
 =========== ============= =============
-``clk``     276.7 ps      165.5 ps
-``axi_clk`` 279.1 ps      163.2 ps
+``clk``     276.8 ps      165.6 ps
+``axi_clk`` 279.3 ps      163.3 ps
 =========== ============= =============
 
 In the shift mode the tester drives both clock ports with the same 100 MHz
@@ -104,12 +105,12 @@ per rail from the bump sites down to the cells, and the chip's package and
 bump drop comes on top of it. The supply current is about 106 mA (66.7 mW
 at 0.63 V, with the macros counted at the specified 3 mW each), shared by
 the bumps of each rail. The table below gives the drop at the required
-lattice, and at a 20 um lattice for reference.
+lattice, and at a 20 um lattice for reference, measured on release 1.0.
 
 =============== ============== ================= ================== ==========
 Lattice         Bumps a rail   Current a bump    Worst drop         Run
 =============== ============== ================= ================== ==========
-40 um           10             10.6 mA mean      2.31% (14.6 mV)    r15
+40 um           10             10.6 mA mean      2.31% (14.6 mV)    r20
 20 um           35             3.0 mA mean       0.94% (6.0 mV)     r15
 =============== ============== ================= ================== ==========
 
@@ -125,8 +126,14 @@ in pairs every 10 um.
 =================
 
 ``make handoff`` builds the views below from the routed database that
-sign-off passed, into ``build/handoff``. The views of release 1.0 were made
-by run r15, from commit ``a4cf3f4``.
+sign-off passed, into ``build/handoff``. The views of release 1.1 were made
+by run r20, from commit ``d97202e``, and those of release 1.0 by run r15,
+from commit ``a4cf3f4``.
+
+Release 1.1 adds only the VERTICES register (*mtf_refit interface*, section
+3.2), by an ECO that keeps the pins, the outline, the placement and the
+clock tree of release 1.0. Its LEF is the same as release 1.0's, and its
+Liberty views and netlist replace those of release 1.0.
 
 ==================== ================================================================
 View                 Content
