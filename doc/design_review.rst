@@ -236,6 +236,28 @@ listed below.
      - The record names ``make equivalence``, whose commands come from the
        make include of the tools.
      - this repository's documents
+   * - DR-22
+     - Sign-off fed the grid at a 20 um bump lattice, so the chip was asked
+       for the more demanding lattice, while the 40 um lattice already met
+       the 3% limit.
+     - minor
+     - Sign-off's feed points stand on the 40 um lattice, and the
+       integration notes ask the chip for it, with 10.6 mA a bump.
+     - sign-off's IR check (run r20)
+   * - DR-23
+     - The interface table gave the scan ports the clocks ``clk`` and
+       ``axi_clk``, while the constraints time them against ``clk``
+       alone.
+     - minor
+     - The table gives ``clk``, the tester clock on both clock pins.
+     - this repository's documents
+   * - DR-24
+     - The runs table quoted figures for r02 to r07 that their records did
+       not hold.
+     - minor
+     - The records hold each figure that the table quotes, and figures no
+       record backs are left out of the table.
+     - this repository's documents
 
 3. Checked and held
 ===================

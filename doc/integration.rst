@@ -132,8 +132,9 @@ from commit ``a4cf3f4``.
 
 Release 1.1 adds only the VERTICES register (*mtf_refit interface*, section
 3.2), by an ECO that keeps the pins, the outline, the placement and the
-clock tree of release 1.0. Its LEF is the same as release 1.0's, and its
-Liberty views and netlist replace those of release 1.0.
+clock tree of release 1.0. Its LEF has release 1.0's outline, pins and
+supply straps, and differs only in the obstruction shapes of the wiring
+inside. Its Liberty views and netlist replace those of release 1.0.
 
 ==================== ================================================================
 View                 Content
