@@ -25,6 +25,18 @@ r18 and r19: the ECO's ``6_final.def`` has the same SHA-256.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS mtf_refit_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
+``make signoff`` ended with exit 0 after 75 minutes. Every own check
+passed, and each rejected its bad input:
+
+::
+
+   SCAN CHECK PASS: 24 chains, 12555 scan flops, 812 cycles shifted
+   SLVT CHECK PASS
+   CLOCK SKEW CHECK PASS at the slow corner
+   84 passed, 0 failed
+   LANE NETLIST CHECK PASS
+   HANDOFF CHECK PASS
+
 The ECO's figures from the frozen check:
 
 =============================== ==========
