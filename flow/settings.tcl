@@ -37,8 +37,10 @@ set pins(vertical_layer)       M5
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# The chip's bumps stand on a 20 um lattice over the block, VDD and VSS in a
-# checkerboard, so each rail has a bump every 40 um along a row or column.
+# The straps were laid out for bump sites on a 20 um lattice, VDD and VSS in
+# a checkerboard. The chip must supply bumps on the 40 um lattice that the
+# integration notes give, on which sign-off computes the drop. Its sites
+# land on the same strap pairs.
 set bump(origin)               10.0     ;# um, first lattice site from the die corner
 set bump(pitch)                20.0     ;# um between lattice sites
 set bump(strap_offset)         2.4      ;# um from a site to the centre of each M8 or M9 strap
@@ -64,3 +66,4 @@ set scan(flop_twin)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ----------------------------------------------------------------------------
 set place(density)             0.62
 set place(tap_distance)        25
+
