@@ -158,27 +158,30 @@ final: $(FLOW_DIR)/6_final.def
 # routed and final DEF must equal that release's byte for byte.
 RELEASE_HASHES := eco/release_1_0.sha256
 
-# $(call same_as_release,FILE)
+# $(call same_as_release,FILE,HASHES,FOLDER,RELEASE)
 define same_as_release
-	@grep ' $(1)$$' $(RELEASE_HASHES) | { cd $(FLOW_DIR) && sha256sum --check --strict; } || \
-	    { echo "FAIL  $(FLOW_DIR)/$(1) differs from release 1.0's"; exit 1; }
+	@grep ' $(1)$$' $(2) | { cd $(3) && sha256sum --check --strict; } || \
+	    { echo "FAIL  $(3)/$(1) differs from release $(4)'s"; exit 1; }
 endef
 
 .PHONY: release-1.0 base-route
 release-1.0: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
-	$(call same_as_release,5_route.def)
-	$(call same_as_release,6_final.def)
+	$(call same_as_release,5_route.def,$(RELEASE_HASHES),$(FLOW_DIR),1.0)
+	$(call same_as_release,6_final.def,$(RELEASE_HASHES),$(FLOW_DIR),1.0)
 
 base-route: $(FLOW_DIR)/5_route.def
-	$(call same_as_release,5_route.def)
+	$(call same_as_release,5_route.def,$(RELEASE_HASHES),$(FLOW_DIR),1.0)
 
-# Fingerprints of release 1.0's routed and final DEF, from a build of its
-# own commit: make release-hashes RELEASE_FLOW=FOLDER
+# Fingerprints of a release's routed and final DEF, from a build of its own
+# commit: make release-hashes RELEASE_FLOW=FOLDER RELEASE_ROUTE=STAGE
+# RELEASE_HASHES=FILE
+RELEASE_ROUTE ?= 5_route
+
 .PHONY: release-hashes
 release-hashes:
-	@test -n "$(RELEASE_FLOW)" || { echo "RELEASE_FLOW is the flow folder of a build of release 1.0"; exit 1; }
-	{ echo '# SHA-256 of the routed and final DEF of release 1.0, written by make release-hashes'; \
-	  cd $(RELEASE_FLOW) && sha256sum 5_route.def 6_final.def; } > $(RELEASE_HASHES).new
+	@test -n "$(RELEASE_FLOW)" || { echo "RELEASE_FLOW is the flow folder of a build of the release"; exit 1; }
+	{ echo '# SHA-256 of the routed and final DEF of the release, written by make release-hashes'; \
+	  cd $(RELEASE_FLOW) && sha256sum $(RELEASE_ROUTE).def 6_final.def; } > $(RELEASE_HASHES).new
 	mv $(RELEASE_HASHES).new $(RELEASE_HASHES)
 
 # ----------------------------------------------------------------------------
@@ -225,6 +228,17 @@ eco: eco-src base-route
 eco-final: eco-src base-route
 	$(call eco_make,$(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v)
 
+# Release 1.1 rebuilt and proved equal to that release's routed and final DEF
+RELEASE_1_1_HASHES := eco/release_1_1.sha256
+
+.PHONY: release-1.1 eco-route
+release-1.1: release-1.0 eco-final
+	$(call same_as_release,7_2_eco_route.def,$(RELEASE_1_1_HASHES),$(ECO_FLOW),1.1)
+	$(call same_as_release,6_final.def,$(RELEASE_1_1_HASHES),$(ECO_FLOW),1.1)
+
+eco-route: eco
+	$(call same_as_release,7_2_eco_route.def,$(RELEASE_1_1_HASHES),$(ECO_FLOW),1.1)
+
 eco-model-check: eco-src
 	cd $(ECO_SRC) && $(PYTHON) model/check_model.py
 
@@ -237,6 +251,38 @@ else
 # then placed, clocked, stitched, repaired and routed
 export ECO_BASE
 $(eval $(call layout_rule,7_2_eco_route,flow/eco.tcl scripts/eco_cones.py,$(ECO_BASE:.odb=.def) $(NETLIST),slow fast))
+endif
+
+# ----------------------------------------------------------------------------
+# Release 1.2: spare cells by ECO
+# ----------------------------------------------------------------------------
+# Groups of spare cells go into the routed database of release 1.1, before
+# its fill, in a flow folder of their own. The netlist and RTL stay those of
+# release 1.1.
+SPARE_DIR     := build/spare
+SPARE_FLOW    := $(SPARE_DIR)/flow
+SPARE_SIGNOFF := signoff/mtf_refit_spare.toml
+
+# $(call spare_make,TARGETS)
+spare_make = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_FLOW) RTL_FILES="$(ECO_RTL)" SIGNOFF=$(SPARE_SIGNOFF) \
+	FINAL_FROM=8_2_spare_route SPARE_BASE=$(ECO_FLOW)/7_2_eco_route.odb BASE_FLOW=$(FLOW_DIR) \
+	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
+
+ifeq ($(SPARE_BASE),)
+.PHONY: spare spare-final
+spare: eco-route
+	$(call spare_make,$(SPARE_FLOW)/8_2_spare_route.def)
+
+spare-final: eco-route
+	$(call spare_make,$(SPARE_FLOW)/6_final.gds $(SPARE_FLOW)/6_final.v)
+
+# The spare check and its bad case on the final layout of release 1.2
+.PHONY: spare-checks
+spare-checks: spare-final
+	$(call spare_make,spare-check spare-check-bad)
+else
+export SPARE_BASE
+$(eval $(call layout_rule,8_2_spare_route,flow/spare.tcl scripts/rerouted_nets.py,$(SPARE_BASE:.odb=.def),slow fast))
 endif
 
 # ----------------------------------------------------------------------------
@@ -322,7 +368,7 @@ model-check:
 # Lock, design, bench, coverage and mutants of the sign-off
 .PHONY: function
 function: eco-src
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
+	signoff run $(SPARE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 .PHONY: lane-check
 lane-check:
@@ -371,7 +417,7 @@ doc/images/layout.png: $(REPORTS)/layout.png
 
 $(REPORTS)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_PNG=$@ $(if $(PICTURE_GROUPS),PICTURE_GROUPS='$(PICTURE_GROUPS)') \
 	    $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/def_to_gds.py
@@ -418,12 +464,21 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: signoff
-# Release 1.0 is built and proved equal to its release, then the ECO makes
-# release 1.1, which sign-off and the own checks judge.
-signoff: release-1.0 eco-final $(MACRO_LIBS)
+# Releases 1.0 and 1.1 are built and proved equal to their releases, then
+# the spare ECO makes release 1.2, which sign-off and the own checks judge.
+# SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-1.1
+signoff: release-1.1 spare-final $(MACRO_LIBS)
+	signoff run $(SPARE_SIGNOFF) --out build/signoff/$(basename $(notdir $(SPARE_SIGNOFF))) $(SIGNOFF_FLAGS)
+	$(call spare_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
+	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+
+# Sign-off of release 1.1 as it was released
+signoff-1.1: release-1.1 $(MACRO_LIBS)
 	$(call eco_make,frozen-except frozen-except-bad)
-	signoff run $(ECO_SIGNOFF) --out build/signoff/$(basename $(notdir $(ECO_SIGNOFF)))
+	signoff run $(ECO_SIGNOFF) --out build/signoff/$(basename $(notdir $(ECO_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call eco_make,own-checks check-floorplan-routed lookup-slack lookup-slack-bad lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad)
 
 # The placed netlist of the SLVT check is the base's in the ECO's folder,

@@ -67,3 +67,14 @@ set scan(flop_twin)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place(density)             0.62
 set place(tap_distance)        25
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The group's cells, the tie cell first, and the lattice that places the
+# groups; the floorplan note derives the reach and the step.
+set spare(prefix)              spare_
+set spare(cells)               {TIELOx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx2 BUFx2 AOI21x1 OAI21x1 XOR2x2 SDFHx1}
+set spare(flavour)             _ASAP7_75t_L
+set spare(reach)               30.4     ;# um from any logic cell to every cell of a group
+set spare(step)                11.0     ;# um, lattice step
+set spare(likely)              {gen_lane* u_lookup_xbar.* u_seed_sched.* u_axi_regs.* u_pair_unit.*}
