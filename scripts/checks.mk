@@ -13,6 +13,7 @@ PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_DIR     := $(OWN_CHECK_DIR)/scan
+SPARE_PREFIX := spare_
 SCAN_CHAINS  := 24
 BROKEN_CHAIN := 5
 
@@ -24,7 +25,7 @@ scan-chains: $(FINAL_NETLIST)
 	yosys -q -p '$(foreach lib,$(LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v' \
 	    > $(SCAN_DIR)/models.log 2>&1 || { tail -5 $(SCAN_DIR)/models.log; exit 1; }
 	$(call clock_gate_model,$(SCAN_DIR)/clock_gate_cell.sv)
-	$(PYTHON) scripts/scan_chains.py --top $(TOP) --chains $(SCAN_CHAINS) \
+	$(PYTHON) scripts/scan_chains.py --top $(TOP) --chains $(SCAN_CHAINS) --spare-prefix $(SPARE_PREFIX) \
 	    --table $(SCAN_DIR)/chains.hex --report $(SCAN_DIR)/chains.rpt \
 	    --models $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gate_cell.sv $(MACRO_MODELS) \
 	    --support $(SCAN_DIR)/support.v $(FINAL_NETLIST)
@@ -55,7 +56,7 @@ scan-check: scan-chains
 .PHONY: scan-check-bad
 scan-check-bad: scan-chains
 	@mkdir -p $(SCAN_DIR)/bad
-	$(PYTHON) scripts/scan_chains.py --top $(TOP) --chains $(SCAN_CHAINS) --break-chain $(BROKEN_CHAIN) \
+	$(PYTHON) scripts/scan_chains.py --top $(TOP) --chains $(SCAN_CHAINS) --spare-prefix $(SPARE_PREFIX) --break-chain $(BROKEN_CHAIN) \
 	    --broken-copy $(SCAN_DIR)/bad/netlist.v $(FINAL_NETLIST)
 	$(call scan_build,$(SCAN_DIR)/bad/netlist.v,$(SCAN_DIR)/bad)
 	@if $(call scan_run,$(SCAN_DIR)/bad); then \
@@ -75,7 +76,7 @@ SLVT_LIMIT := 25
 .PHONY: slvt-check
 slvt-check: $(FINAL_NETLIST) $(PLACED_NETLIST)
 	@mkdir -p $(SLVT_DIR)
-	$(PYTHON) scripts/vt_share.py --limit $(SLVT_LIMIT) --report $(SLVT_DIR)/slvt.rpt $^
+	$(PYTHON) scripts/vt_share.py --limit $(SLVT_LIMIT) --spare-prefix $(SPARE_PREFIX) --report $(SLVT_DIR)/slvt.rpt $^
 
 # Every buffer and inverter of the final netlist made SLVT in a copy, a Vt
 # swap gone too far, must fail.
@@ -83,7 +84,7 @@ slvt-check: $(FINAL_NETLIST) $(PLACED_NETLIST)
 slvt-check-bad: $(FINAL_NETLIST)
 	@mkdir -p $(SLVT_DIR)/bad
 	sed -E 's/^( +(BUF|INV)[A-Za-z0-9]*)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $< > $(SLVT_DIR)/bad/netlist.v
-	@if $(PYTHON) scripts/vt_share.py --limit $(SLVT_LIMIT) $(SLVT_DIR)/bad/netlist.v > $(SLVT_DIR)/bad/slvt.rpt 2>&1; then \
+	@if $(PYTHON) scripts/vt_share.py --limit $(SLVT_LIMIT) --spare-prefix $(SPARE_PREFIX) $(SLVT_DIR)/bad/netlist.v > $(SLVT_DIR)/bad/slvt.rpt 2>&1; then \
 	    cat $(SLVT_DIR)/bad/slvt.rpt; echo "FAIL  the SLVT check passed a netlist over the limit"; exit 1; fi
 	@cat $(SLVT_DIR)/bad/slvt.rpt
 	@grep -q '^SLVT CHECK FAIL' $(SLVT_DIR)/bad/slvt.rpt || { echo "FAIL  the bad case failed for another reason"; exit 1; }
@@ -123,3 +124,34 @@ skew-check-bad:
 # ----------------------------------------------------------------------------
 .PHONY: own-checks
 own-checks: scan-check scan-check-bad slvt-check slvt-check-bad skew-check skew-check-bad
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+SPARE_CHECK_DIR := $(OWN_CHECK_DIR)/spare
+
+# $(call spare_run,DEF,REPORT)
+spare_run = SPARE_DEF=$(1) timeout 900 $(OPENROAD) scripts/spare_check.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' > $(2)
+
+.PHONY: spare-check spare-check-bad
+spare-check: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(SPARE_CHECK_DIR)
+	$(call spare_run,$<,$(SPARE_CHECK_DIR)/spare.rpt) || { cat $(SPARE_CHECK_DIR)/spare.rpt; exit 1; }
+	@cat $(SPARE_CHECK_DIR)/spare.rpt
+	@grep -q '^SPARE CHECK PASS$$' $(SPARE_CHECK_DIR)/spare.rpt
+
+# A copy with one group removed, one spare output driving a flop, one spare
+# input open, one spare flop clocked and one tie net loading a logic cell
+# must fail on each of these.
+spare-check-bad: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(SPARE_CHECK_DIR)/bad
+	SPARE_DEF=$< SPARE_BAD_DEF=$(SPARE_CHECK_DIR)/bad/bad.def $(OPENROAD) scripts/spare_bad.tcl \
+	    > $(SPARE_CHECK_DIR)/bad/bad.log 2>&1 || { tail -5 $(SPARE_CHECK_DIR)/bad/bad.log; exit 1; }
+	@if $(call spare_run,$(SPARE_CHECK_DIR)/bad/bad.def,$(SPARE_CHECK_DIR)/bad/spare.rpt); then \
+	    echo "FAIL  the spare check passed a layout with broken spares"; exit 1; fi
+	@grep '^FAIL' $(SPARE_CHECK_DIR)/bad/spare.rpt | cut -c1-160
+	@for rule in 'lies within' 'spare input is on' 'loads spares' 'output but' 'on a clock net'; do \
+	    grep -q "^FAIL .*$$rule" $(SPARE_CHECK_DIR)/bad/spare.rpt || \
+	        { echo "FAIL  the bad case did not fail on: $$rule"; exit 1; }; \
+	done
+	@echo "PASS  the spare check rejects the layout with broken spares"

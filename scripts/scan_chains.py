@@ -69,7 +69,7 @@ class Netlist:
         return found
 
 
-def trace(netlist, chains):
+def trace(netlist, chains, spare_prefix=None):
     results = []
     errors = []
     on_chain = {}
@@ -107,10 +107,15 @@ def trace(netlist, chains):
         results.append((chain, members, parity))
 
     flops = [name for name, (master, _, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    spares = [name for name in flops if spare_prefix and name.startswith(spare_prefix)]
+    flops = [name for name in flops if name not in spares]
     missing = [name for name in flops if name not in on_chain]
     if missing and not errors:
         errors.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
-    return results, flops, errors
+    chained = [name for name in spares if name in on_chain]
+    if chained:
+        errors.append(f"{len(chained)} spare flops on a chain, such as {chained[0]}")
+    return results, flops, spares, errors
 
 
 def defined_modules(paths):
@@ -173,13 +178,14 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--support", help="clock gate wrappers and empty physical cells")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare flops, which stay off the chains")
     parser.add_argument("--break-chain", type=int)
     parser.add_argument("--broken-copy")
     parser.add_argument("netlist")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.top)
-    results, flops, errors = trace(netlist, arguments.chains)
+    results, flops, spares, errors = trace(netlist, arguments.chains, arguments.spare_prefix)
 
     if arguments.broken_copy is not None:
         write_broken_copy(netlist, results, arguments.break_chain, arguments.broken_copy)
@@ -193,6 +199,12 @@ def main():
     for chain, members, parity in results:
         lines.append(f"{chain:>5} {len(members):>7} {'odd' if parity else 'even':>11}")
     lines.append(f"{len(results)} chains over {len(flops)} scan flops, every scan flop on one chain")
+    if arguments.spare_prefix:
+        # Spare flops have their clock, scan input and scan enable tied low
+        # and their output open: on a chain they would need the clock and
+        # carry nothing that a test could observe.
+        lines.append(f"{len(spares)} spare flops ({arguments.spare_prefix}*) left out of the chains, since their clock,"
+                     " scan input and scan enable are tied low and their outputs are open")
     text = "\n".join(lines)
     print(text)
     if arguments.report:

@@ -13,24 +13,28 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
 
-def count(path):
+def count(path, spare_prefix):
     try:
         text = open(path).read()
     except OSError as error:
         sys.exit(f"FAIL  cannot read {path}: {error.strerror}")
     logic = collections.Counter()
     physical = collections.Counter()
+    spares = 0
     others = 0
-    for master, _ in INSTANCE.findall(text):
+    for master, name in INSTANCE.findall(text):
         if master in KEYWORDS:
             continue
         found = STANDARD_CELL.match(master)
         if not found:
             others += 1
             continue
+        if spare_prefix and name.startswith(spare_prefix):
+            spares += 1
+            continue
         kind = physical if PHYSICAL_ONLY.match(found.group(1)) else logic
         kind[found.group(2)] += 1
-    return logic, physical, others
+    return logic, physical, spares, others
 
 
 def share(counter):
@@ -42,16 +46,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=float, required=True, help="largest SLVT share, percent")
     parser.add_argument("--report")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, which are counted apart")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
     # The limit binds the cells that carry logic; fill, decap and tap cells
-    # take the flavour of their row and are listed for reference only.
+    # take the flavour of their row and are listed for reference only, and
+    # spare cells, all LVT, are counted apart.
     lines = [f"{'netlist':<32} {'cells':>7} {'LVT':>7} {'SLVT':>7} {'other':>6} {'SLVT share':>11}"
-             f" {'with fill':>10} {'macros':>7}   verdict"]
+             f" {'with fill':>10} {'spares':>7} {'macros':>7}   verdict"]
     failed = False
     for path in arguments.netlists:
-        logic, physical, others = count(path)
+        logic, physical, spares, others = count(path, arguments.spare_prefix)
         total, slvt, percent = share(logic)
         filled_percent = share(logic + physical)[2]
         if total == 0:
@@ -62,7 +68,7 @@ def main():
         failed |= verdict == "FAIL"
         rest = total - slvt - logic["L"]
         lines.append(f"{path:<32} {total:>7} {logic['L']:>7} {slvt:>7} {rest:>6} {percent:>10.2f}%"
-                     f" {filled_percent:>9.2f}% {others:>7}   {verdict}")
+                     f" {filled_percent:>9.2f}% {spares:>7} {others:>7}   {verdict}")
     lines.append(f"limit: SLVT at most {arguments.limit:g}% of the logic cells")
     lines.append("SLVT CHECK " + ("FAIL" if failed else "PASS"))
     text = "\n".join(lines)

@@ -1,0 +1,74 @@
+# ============================================================================
+# spare_bad.tcl: a routed DEF with broken spares, for the spare check
+# ============================================================================
+
+# Run by openroad on SPARE_DEF; writes SPARE_BAD_DEF with the group nearest
+# the core's north-west corner removed, one spare output driving a flop's
+# data pin, one spare input taken off its tie net, one spare flop on a
+# clock net and one tie net loading a logic cell.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(SPARE_DEF)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
+        dict lappend groups $number $inst
+    }
+}
+
+# Group nearest the north-west corner
+set nearest ""
+set best inf
+dict for {number insts} $groups {
+    lassign [[lindex $insts 0] getLocation] x y
+    set distance [expr {abs($x - [$core xMin]) + abs([$core yMax] - $y)}]
+    if {$distance < $best} {
+        set best $distance
+        set nearest $number
+    }
+}
+foreach inst [dict get $groups $nearest] {
+    odb::dbInst_destroy $inst
+}
+puts "removed group spare_$nearest"
+dict unset groups $nearest
+
+# Three more faults in three other groups
+lassign [lsort [dict keys $groups]] first second third
+set gate [lsearch -inline -glob [lmap inst [dict get $groups $first] {$inst getName}] *_nand2_1]
+set flop ""
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set flop $inst
+        break
+    }
+}
+[[$block findInst $gate] findITerm Y] connect [[$flop findITerm D] getNet]
+puts "spare output $gate/Y drives the net of [$flop getName]/D"
+
+set gate [lsearch -inline -glob [lmap inst [dict get $groups $second] {$inst getName}] *_nor2_1]
+[[$block findInst $gate] findITerm A] disconnect
+puts "spare input $gate/A left open"
+
+set spare_flop [lsearch -inline -glob [lmap inst [dict get $groups $third] {$inst getName}] *_sdfh_1]
+[[$block findInst $spare_flop] findITerm CLK] connect [[$flop findITerm CLK] getNet]
+puts "spare flop $spare_flop clocked by [[[$flop findITerm CLK] getNet] getName]"
+
+set fourth [lindex [lsort [dict keys $groups]] 3]
+set tie [$block findNet spare_${fourth}_tie_low]
+set load [[lindex [$block getInsts] 0] getName]
+foreach inst [$block getInsts] {
+    if {[string match INVx* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set load $inst
+        break
+    }
+}
+[$load findITerm A] connect $tie
+puts "tie net [$tie getName] loads [$load getName]/A"
+
+write_def $::env(SPARE_BAD_DEF)
