@@ -247,23 +247,29 @@ set macro_area 0.0
 foreach inst $macro_list {
     set macro_area [expr {$macro_area + [area_of [$inst getMaster]]}]
 }
+set spare_area 0.0
 foreach cell $cells {
     set master [$cell getMaster]
     if {[$master getType] ne "CORE"} continue
     set area [area_of $master]
-    set cell_area [expr {$cell_area + $area}]
     lassign [$cell getLocation] x y
     if {[um $y] >= $south_top && [um $y] < $north_bottom} {
         set band_area [expr {$band_area + $area}]
     }
+    if {[string match $spare(prefix)* [$cell getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
     incr logic_cells
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set placed [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "INFO  placed utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $placed}] $cell_area $macro_area]
+set placed [expr {($cell_area + $spare_area + $macro_area) / $core_area}]
+puts [format "INFO  placed utilization %.1f%% (cells %.0f um2, spares %.0f um2, macros %.0f um2)" \
+    [expr {100 * $placed}] $cell_area $spare_area $macro_area]
 set band_height [expr {max($north_bottom - $south_top, 1e-3)}]
 set band_density [expr {$band_area / ([um [$core dx]] * $band_height)}]
 rule [expr {$north_bottom > $south_top && $band_density <= $band(max_density)}] [format "middle band %.1f to %.1f um at %.1f%% density (at most %.0f%%)" \
@@ -391,10 +397,16 @@ proc chain_loads {net} {
     return $found
 }
 
+# Spare flops, tied and open, stay off the chains.
 set flops {}
+set spare_flops 0
 foreach cell $cells {
     if {[string match SDFH* [[$cell getMaster] getName]]} {
-        lappend flops $cell
+        if {[string match $spare(prefix)* [$cell getName]]} {
+            incr spare_flops
+        } else {
+            lappend flops $cell
+        }
     }
 }
 set chained [dict create]
@@ -438,6 +450,8 @@ while {[set port [$block findBTerm "scan_in\[$chain_count\]"]] ne "NULL"} {
 }
 rule [expr {$chain_count > 0 && [dict size $chained] == [llength $flops]}] \
     "every scan flop on a chain: [dict size $chained] of [llength $flops] in $chain_count chains"
+set chained_spares [llength [lsearch -all -glob [dict keys $chained] $spare(prefix)*]]
+rule [expr {$chained_spares == 0}] "no spare flop on a chain: $chained_spares of $spare_flops"
 foreach problem [lrange $problems 0 9] {
     puts "      $problem"
 }

@@ -37,12 +37,15 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SKEW_SPEF)
 
 # Parasitics of another layout leave most nets bare. The few drivers left
-# are outputs that drive nothing (unused macro read bits, adder carries).
-sta::with_output_to_variable annotation report_parasitic_annotation
+# are outputs that drive nothing (unused macro read bits, adder carries, and
+# the open outputs of spare cells, which are not counted).
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "clock skew check: no annotation summary from the timer"
 }
+set spare_outputs [regexp -all -line {^\s*spare_\S+$} $annotation]
+set bare [expr {$bare - $spare_outputs}]
 set nets [llength [get_nets *]]
 if {$partial > 0 || $bare > 0.01 * $nets} {
     error "clock skew check: $::env(SKEW_SPEF) leaves $bare of $nets nets bare and $partial partial"
