@@ -63,7 +63,7 @@ define lane_netlist_models
 	yosys -q -p '$(foreach lib,$(LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(2)/cells.v' \
 	    > $(2)/models.log 2>&1 || { tail -5 $(2)/models.log; exit 1; }
 	$(call clock_gate_model,$(2)/clock_gate_cell.sv)
-	$(PYTHON) scripts/scan_chains.py --top $(TOP) --chains $(3) \
+	$(PYTHON) scripts/scan_chains.py --top $(TOP) --chains $(3) --spare-prefix $(SPARE_PREFIX) \
 	    --models $(2)/cells.v $(2)/clock_gate_cell.sv $(MACRO_MODELS) \
 	    --support $(2)/support.v $(1) > $(2)/support.log 2>&1 || { tail -5 $(2)/support.log; exit 1; }
 endef
