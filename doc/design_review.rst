@@ -258,6 +258,23 @@ listed below.
      - The records hold each figure that the table quotes, and figures no
        record backs are left out of the table.
      - this repository's documents
+   * - DR-25
+     - The grid settings still said that the chip's bumps stand on a 20 um
+       lattice, while sign-off and the integration notes require the 40 um
+       lattice.
+     - minor
+     - The comment says that the straps were laid out for a 20 um lattice
+       and that the chip must supply the 40 um one. Release 1.0's DEF
+       still equals its fingerprint.
+     - ``make release-1.0`` (run r22)
+   * - DR-26
+     - With spare cells in the layout, no document said how a chip team or
+       block owner makes a metal-only change.
+     - minor
+     - The integration notes, section 8, give the layers that may change,
+       how a spare is found and connected, how its tie is cut and the
+       ``[frozen]`` table that checks the change.
+     - this repository's documents
 
 3. Checked and held
 ===================

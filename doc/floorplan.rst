@@ -11,9 +11,9 @@ mtf_refit floorplan note
 
 The die is 199.098 x 142.560 um (28,383 um2) and the core 196.938 x 140.400
 um, 1.08 um inside the die on every side. The starting utilization is 54.0%
-of the core and the routed utilization 64.2% (run r20). Coordinates below are
-in um from the die's lower left corner, and a macro's position is its lower
-left corner.
+of the core and the routed utilization 64.6%, or 64.2% without the spare
+cells (run r23). Coordinates below are in um from the die's lower left
+corner, and a macro's position is its lower left corner.
 
 2. Macros
 =========
@@ -201,28 +201,30 @@ not on the model. The scan shift mode has no model.
 6. Routed figures
 =================
 
-The routed figures of release 1.1 are given below (run r20), with those of
-release 1.0 (run r15) where they differ. Clock figures are the mean arrival
+The routed figures of release 1.2 are given below (run r23), with those of
+release 1.1 (run r20) where they differ. Clock figures are the mean arrival
 at the registers from the clock pin and the spread of the arrivals, midway
 between early and late, at each corner.
 
 ============================= ================== ================== ===============
-Figure                        SS                 FF                 Release 1.0
+Figure                        SS                 FF                 Release 1.1
 ============================= ================== ================== ===============
-routed utilization            64.2%                                 64.2%
-middle band density           55.0%                                 54.9%
-``clk`` insertion delay       276.8 ps           165.6 ps           276.7, 165.5 ps
-``clk`` skew, registers       29.3 ps            19.4 ps            21.2, 17.0 ps
-``clk`` skew, with macros     36.8 ps            20.7 ps            36.8, 20.7 ps
-``axi_clk`` insertion delay   279.3 ps           163.3 ps           279.1, 163.2 ps
-``axi_clk`` skew              3.7 ps             2.8 ps             3.4, 2.6 ps
+routed utilization            64.6% (64.2%                          64.2%
+                              without spares)
+middle band density           55.6%                                 55.0%
+``clk`` insertion delay       276.8 ps           165.6 ps
+``clk`` skew, registers       29.3 ps            19.4 ps
+``clk`` skew, with macros     36.8 ps            20.7 ps
+``axi_clk`` insertion delay   279.3 ps           163.3 ps
+``axi_clk`` skew              3.7 ps             2.8 ps
 ============================= ================== ================== ===============
 
 The insertion delays are the sign-off's, and the skews the project's own
 clock check, which reads the flow's extraction. The sign-off's own skew
-figure is 28.6 ps at SS (22.5 ps in release 1.0). The macros' clock pins
-hang on leaf buffers of the register tree, which reach them up to 16 ps
-after the latest register.
+figure is 28.6 ps at SS, as in release 1.1 (22.5 ps in release 1.0). The
+macros' clock pins hang on leaf buffers of the register tree, which reach
+them up to 16 ps after the latest register. The middle band density
+counts the spare cells in the band.
 
 7. ECO of release 1.1
 =====================
@@ -249,3 +251,121 @@ of ``clk`` fed from the same net, which clocks them about 20 ps after the
 mean of the other registers and raises the ``clk`` skew above. They are
 stitched into the scan chain of ``u_lookup_xbar.return_step[4]``, which
 grows from 540 to 556 flip-flops.
+
+8. Spare cells
+==============
+
+Release 1.2 adds an array of spare cell groups to the routed layout of
+release 1.1, so that a later logic fix can be made in the metal and via
+layers alone. The spares are not part of the planned size, and every figure
+of the project counts them apart from the logic cells.
+
+8.1 Group
+---------
+
+Each group holds the cells below, all LVT. The types and drives are those
+that the lanes, the crossbar, the seed scheduler, the AXI4-Lite slave and
+the pair unit use most in the routed netlist of release 1.1 (run r20),
+in either threshold flavour.
+
+============= ===== =========================================================
+Cell          Count Reason
+============= ===== =========================================================
+``TIELOx1``   1     ties every input of the group low
+``NAND2x1``   2     563 of the 580 two-input NAND gates of the units are x1
+``NOR2x1``    2     1,480 of the 1,486 two-input NOR gates are x1
+``INVx1``     1     the commonest cell of the units after the flops (8,223)
+``INVx2``     1     the next inverter drive, to restore polarity on a longer
+                    added wire
+``BUFx2``     1     the buffer that timing and hold repair use most
+``AOI21x1``   1     the only AOI21 drive in the units
+``OAI21x1``   1     the only OAI21 drive in the units
+``XOR2x2``    1     the commonest XOR or XNOR of the units (365), for counters
+                    and compares
+``SDFHx1``    1     10,442 of the 10,516 flops of the units
+============= ===== =========================================================
+
+A fix of a register's enable or of a compare term needs a pair of two-input
+gates and an inverter, so the group has two NAND and two NOR gates. The
+group occupies 4.914 um of a row and 1.327 um2. Its tie cell drives 23
+inputs (the flop's clock, data, scan input and scan enable among them) on a
+net that stays inside the group, and every other output is left open.
+
+The flop's clock pin is tied low with the rest, so the spares draw no clock
+power and the clock tree is unchanged. Sign-off's timing finds no register
+without a clock and no unconstrained endpoint, because a register whose
+clock pin is constant has no timing check, so no spare hangs on a leaf of
+the tree. The frozen check still counts the 83 spare flops as registers
+added to the logic and to the clock tree, and the configuration's one
+exception, ``spare_*``, admits them and names no other cell. No timing
+exception names a spare. The spare flops join no scan chain, since their
+scan input and scan enable are tied and their output is open.
+
+8.2 Reach
+---------
+
+A fix adds a wire from a logic cell to a spare gate and one back. Both legs
+are driven by x1 gates, whose output resistance at SS is about 5.1 kOhm
+(``NAND2x1``, rising). On M2 to M4 at their mean resistance (34.3 Ohm/um)
+and capacitance (0.176 fF/um), a leg of length *d* adds 0.894 *d* +
+0.00302 *d*\ :sup:`2` ps. The plan allows 60 ps for both legs, which gives a
+reach of 30.4 um from any logic cell to every cell of a group.
+
+The reach is set by the macro pin channels. The upper half of the west pin
+channel of the table banks is filled by bank-side registers, clock buffers
+and hold buffers, and no run of free sites long enough for the spare flop
+lies within 20 um of its top. A group at the highest free run leaves the
+cells at the top of that channel 28 um away.
+
+8.3 Lattice
+-----------
+
+The groups stand on a square grid of 22 um, twice the lattice step of
+11 um, which puts every point of the core within 22 um of a node. A fix is
+most likely in the lanes, the crossbar, the seed scheduler, the AXI4-Lite
+slave, the pair unit and at the port registers of each edge. Where the
+11 um square round the centre of a grid square holds more cells of these
+units and port registers than the mean square, the centre takes a group
+too, which halves the distance there. Each cell of a group takes the free
+run of sites nearest its node, the flop first, with every existing cell
+locked. A node with no room for its whole group within 8 um is dropped, as
+is a node more than half a step from any row, so no group stands in a
+macro halo. Cells that are still beyond the reach then get a group of
+their own, placed as near them as the free sites allow.
+
+The array of release 1.2 is given below (run r23).
+
+============================= ============================================
+Figure                        Value
+============================= ============================================
+groups on the 22 um grid      53
+groups at dense centres       26
+groups for cells beyond reach 4
+spare cells                   996 in 83 groups
+spare area                    110.1 um2, 1.13% of the logic cell area
+tie cell fanout               23
+distance to a whole group     median 10.0 um, worst 28.0 um
+============================= ============================================
+
+8.4 ECO
+-------
+
+The spare stage works on release 1.1's routed database before its fill,
+which make rebuilds and proves equal to release 1.1's DEF. It changes no
+existing cell, and routes only the new tie nets. The router moved 63
+existing nets, each within 0.8 um of a new spare, where the spare's pins or
+its tie wiring took a track or a via landing. The changes are counted below
+(run r23).
+
+=============================== ==========
+Change                          Count
+=============================== ==========
+cells added                     996
+cells removed                   0
+cells resized or moved          0
+nets routed again               146
+=============================== ==========
+
+The nets routed again are the 83 tie nets and the 63 moved nets, three of
+them leaf nets of the ``clk`` tree. Sign-off's slacks in both modes, the
+clock insertion delays and the skews are those of release 1.1.

@@ -36,8 +36,8 @@ edges on every other ``clk`` rising edge) must reach the block's pins within
 of every path between the two clocks, so the block's own sign-off covers it.
 Both clocks enter at the west edge. The chip balances its trees to the
 block's mean insertion delay from each clock pin to the registers, which is
-given below for release 1.1 (run r20). Release 1.0 differs by at most
-0.2 ps.
+given below for release 1.2 (run r23), which equals release 1.1 (run r20).
+Release 1.0 differs by at most 0.2 ps.
 
 =========== ============= =============
 Clock       SS            FF
@@ -105,12 +105,13 @@ per rail from the bump sites down to the cells, and the chip's package and
 bump drop comes on top of it. The supply current is about 106 mA (66.7 mW
 at 0.63 V, with the macros counted at the specified 3 mW each), shared by
 the bumps of each rail. The table below gives the drop at the required
-lattice, and at a 20 um lattice for reference, measured on release 1.0.
+lattice, measured on release 1.2, and at a 20 um lattice for reference,
+measured on release 1.0.
 
 =============== ============== ================= ================== ==========
 Lattice         Bumps a rail   Current a bump    Worst drop         Run
 =============== ============== ================= ================== ==========
-40 um           10             10.6 mA mean      2.31% (14.6 mV)    r20
+40 um           10             10.6 mA mean      2.31% (14.6 mV)    r23
 20 um           35             3.0 mA mean       0.94% (6.0 mV)     r15
 =============== ============== ================= ================== ==========
 
@@ -126,15 +127,20 @@ in pairs every 10 um.
 =================
 
 ``make handoff`` builds the views below from the routed database that
-sign-off passed, into ``build/handoff``. The views of release 1.1 were made
-by run r20, from commit ``d97202e``, and those of release 1.0 by run r15,
-from commit ``a4cf3f4``.
+sign-off passed, into ``build/handoff``. The views of release 1.2 were made
+by run r23, from commit ``e72b4b4``, those of release 1.1 by run r20, from
+commit ``d97202e``, and those of release 1.0 by run r15, from commit
+``a4cf3f4``.
 
 Release 1.1 adds only the VERTICES register (*mtf_refit interface*, section
 3.2), by an ECO that keeps the pins, the outline, the placement and the
-clock tree of release 1.0. Its LEF has release 1.0's outline, pins and
-supply straps, and differs only in the obstruction shapes of the wiring
-inside. Its Liberty views and netlist replace those of release 1.0.
+clock tree of release 1.0. Release 1.2 adds only spare cells, whose inputs
+are tied and whose outputs are open, and keeps the function, logic,
+placement and clock tree of release 1.1. Each release's LEF has release
+1.0's outline, pins and supply straps, and differs only in the obstruction
+shapes of the wiring inside. The netlist of release 1.2 holds the spare
+cells. Its sign-off slacks equal release 1.1's, and its Liberty views
+replace the earlier ones.
 
 ==================== ================================================================
 View                 Content
@@ -153,3 +159,46 @@ pin-order file       the order of the exchange pins on the east edge
 
 The Liberty and LEF views are checked against the routed database by
 ``make handoff-check`` (floorplan note, section 5).
+
+8. Metal-only changes
+=====================
+
+From release 1.2 the block carries 83 groups of spare cells (floorplan note,
+section 8), so that a logic fix after tape-out can be made in the metal and
+via layers alone. Such a change keeps every cell, fill and tap in its place
+and every base layer as released. It may change the signal wiring on M1 to
+M7 and the vias V1 to V6. V7, M8, V8 and M9, which carry the chip grid, stay
+as they are. A change is made on the final database of the release, by a
+scripted ECO stage in the block's flow, in the steps below.
+
+1. The fix is written as an RTL patch in ``eco/`` and synthesized on a copy,
+   as for release 1.1, to find the gates that it adds to each changed
+   register's cone.
+2. Each new gate is mapped to a spare of the same function. A group is
+   found by query on the cell names, which follow the pattern
+   ``spare_<group>_<cell>_<n>`` (``spare_017_nand2_2``, say), taking the
+   group nearest the cone's cells. Its tie cell is ``spare_<group>_tie``
+   and its tie net ``spare_<group>_tie_low``. Every logic cell lies within
+   30.4 um of a whole group.
+3. Each spare input that the fix uses is disconnected from its tie net and
+   connected to its functional net, and the spare's output, which is open,
+   is connected to its loads. A spare flop's clock pin goes to the nearest
+   leaf net of the clock tree, and its scan input and scan enable stay tied
+   (a spare flop joins no chain). Inputs that the fix leaves unused stay
+   tied.
+4. The wiring of every net whose pins changed is destroyed and routed
+   again incrementally, on M1 to M7, with every cell locked. The fill of
+   the release stays in place.
+5. The change has its own sign-off configuration with the same limits and
+   a ``[frozen]`` table whose ``start`` is the final DEF of the release and
+   whose ``keep`` holds ``ports``, ``base_layers``, ``pins``, ``pin_order``,
+   ``outline`` and ``clock_tree``, with ``layers = ["V7", "M8", "V8",
+   "M9"]``. The
+   ``base_layers`` item fails on any cell that was added, removed, resized
+   or moved, fill included, so the used spares are not listed under
+   ``except``. A used spare flop's clock pin is a change of the clock tree,
+   and is listed under ``except`` by name with its reason.
+
+The used spares must then meet the block's timing at both corners. A wire
+of 30.4 um on M2 to M4, driven by an x1 gate, adds about 30 ps at SS, and
+a fix that goes out to a group and back adds twice that.

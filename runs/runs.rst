@@ -12,10 +12,11 @@ Layout runs
 Each run below was made with the flow of this repository, from the RTL as it
 stood at the time and with ``LANES`` at 2 (r01 also synthesized three
 lanes). Timing is at SS (0.63 V, 100 C) from the flow's own estimate or
-extraction, but for r06 to r21, whose figures are sign-off's. From r17 on
-the runs are of release 1.1, an ECO on the layout of release 1.0. The SRAM
-macros' typical-only views are derated by 10%, so every figure that crosses
-a macro is an estimate.
+extraction, but for r06 to r24, whose figures are sign-off's. From r17 on
+the runs are of release 1.1, an ECO on the layout of release 1.0, and from
+r22 on of release 1.2, whose spare cells are left out of the area column.
+The SRAM macros' typical-only views are derated by 10%, so every figure
+that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
 corners, and area is the standard-cell area without the macros (7,865 um2).
 
@@ -43,6 +44,9 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r19_eco_recorded``        sign-off       +55.25     0          +12.79      0          0       9,728
 ``r20_release``             sign-off       +55.25     0          +12.79      0          0       9,728
 ``r21_release_bars``        sign-off       +55.25     0          +12.79      0          0       9,728
+``r22_spare_cells``         sign-off       +55.25     0          +12.79      0          0       9,728
+``r23_release``             sign-off       +55.25     0          +12.79      0          0       9,728
+``r24_release_bars``        sign-off       +55.25     0          +12.79      0          0       9,728
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from

@@ -27,3 +27,17 @@ mtf_refit_eco,setup_slack_ns,0.055252
 mtf_refit_eco,synth_cells,45686
 mtf_refit_eco,timed_endpoints,53808
 mtf_refit_eco,wire_length_um,435358
+mtf_refit_spare,bench_cycles,4004
+mtf_refit_spare,bench_refits_per_kcycle,500
+mtf_refit_spare,cell_area_um2,9838.51
+mtf_refit_spare,core_area_um2,27650.1
+mtf_refit_spare,die_area_um2,28383.4
+mtf_refit_spare,excepted_endpoints,0
+mtf_refit_spare,exceptions,2
+mtf_refit_spare,hold_slack_ns,0.012787
+mtf_refit_spare,period_ns,1
+mtf_refit_spare,power_mw,66.7288
+mtf_refit_spare,setup_slack_ns,0.055251
+mtf_refit_spare,synth_cells,45686
+mtf_refit_spare,timed_endpoints,53808
+mtf_refit_spare,wire_length_um,435980
