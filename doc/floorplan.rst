@@ -311,11 +311,12 @@ and capacitance (0.176 fF/um), a leg of length *d* adds 0.894 *d* +
 0.00302 *d*\ :sup:`2` ps. The plan allows 60 ps for both legs, which gives a
 reach of 30.4 um from any logic cell to every cell of a group.
 
-The reach is set by the macro pin channels. The upper half of the west pin
-channel of the table banks is filled by bank-side registers, clock buffers
-and hold buffers, and no run of free sites long enough for the spare flop
-lies within 20 um of its top. A group at the highest free run leaves the
-cells at the top of that channel 28 um away.
+The reach is set by the pin channels of the table banks, which are filled
+by bank-side registers, clock buffers and hold buffers. No run of free
+sites long enough for the spare flop lies in the upper 20 um of the west
+channel, and few lie in the others. The farthest cells are 28.0 um from a
+whole group, in the channel between the first two gain banks, and 27.3 um
+at the top of the west channel (run r23).
 
 8.3 Lattice
 -----------

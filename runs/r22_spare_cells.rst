@@ -47,10 +47,11 @@ placed a group's cells anywhere along a row, so some groups spread over
 60 um. Limiting each cell to 8 um of its node showed the real limit: the
 macro pin channels are packed with bank-side registers, clock buffers and
 hold buffers, and no free run long enough for the spare flop (1.35 um)
-lies in the upper 20 um of the west channel of the table banks. The worst
-cells sit at its top, about 22 um above the highest free run, so no reach
-below about 28 um can be met without moving cells, which the ECO must not
-do. The plan was changed to take both legs of a fix on the mean RC of M2
+lies in the upper 20 um of the west channel of the table banks. With
+groups at the free runs nearest them, the farthest cells lie 28.0 um from a
+whole group in the channel between the first two gain banks and 27.3 um at
+the top of the west channel, so no smaller reach can be met without moving
+cells, which the ECO must not do. The plan was changed to take both legs of a fix on the mean RC of M2
 to M4, with a budget of 60 ps, and a coarser grid with dense centres,
 which also brought the spare area into the planned 1 to 2%.
 
