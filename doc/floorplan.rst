@@ -331,7 +331,9 @@ too, which halves the distance there. Each cell of a group takes the free
 run of sites nearest its node, the flop first, with every existing cell
 locked. A node with no room for its whole group within 8 um is dropped, as
 is a node more than half a step from any row, so no group stands in a
-macro halo. Cells that are still beyond the reach then get a group of
+macro halo. The floorplan keeps no routing channel free beyond the halos,
+since the pin channels hold the bank-side registers, so groups may stand
+in a pin channel where its free runs allow. Cells that are still beyond the reach then get a group of
 their own, placed as near them as the free sites allow.
 
 The array of release 1.2 is given below (run r23).

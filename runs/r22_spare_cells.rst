@@ -50,8 +50,8 @@ hold buffers, and no free run long enough for the spare flop (1.35 um)
 lies in the upper 20 um of the west channel of the table banks. With
 groups at the free runs nearest them, the farthest cells lie 28.0 um from a
 whole group in the channel between the first two gain banks and 27.3 um at
-the top of the west channel, so no smaller reach can be met without moving
-cells, which the ECO must not do. The plan was changed to take both legs of a fix on the mean RC of M2
+the top of the west channel. A reach much below 28 um would need cells
+moved, which the ECO must not do. The plan was changed to take both legs of a fix on the mean RC of M2
 to M4, with a budget of 60 ps, and a coarser grid with dense centres,
 which also brought the spare area into the planned 1 to 2%.
 
