@@ -334,7 +334,11 @@ is a node more than half a step from any row, so no group stands in a
 macro halo. The floorplan keeps no routing channel free beyond the halos,
 since the pin channels hold the bank-side registers, so groups may stand
 in a pin channel where its free runs allow. Cells that are still beyond the reach then get a group of
-their own, placed as near them as the free sites allow.
+their own, placed as near them as the free sites allow. Such a group
+spreads further than the others: the one at the top of the west channel
+spans 5.3 x 21.9 um, its gates beside the cells and its flop at the
+highest free run, while every other group fits in 4.4 x 7.1 um (run
+r23).
 
 The array of release 1.2 is given below (run r23).
 

@@ -32,6 +32,17 @@ The release bars opened no item, and ``signoff/pending`` does not exist.
 The record check compared the figures with the rows that r23 wrote, and
 every figure equals that of r23.
 
+After the rows were copied into the project folder, a whole run of the same
+configuration there, on the build of r22, whose final DEF has the same
+SHA-256 as r23's, also ended with the lock and the record compared:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 243 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mtf_refit_spare: 31 passed; not applicable: antenna, rebuilt, levels
+
 3. Not checked here
 -------------------
 
