@@ -176,18 +176,20 @@ b      Bank
 3.2 Registers
 -------------
 
-Every register is read-only. A write to any of them is answered SLVERR and
-changes nothing.
+A write to SEED_DROP, OWN_DROP or NBR_DROP clears that counter and is
+answered OKAY; the written data and byte strobes are ignored (from release
+1.3). Every other register is read-only: a write to ID, STATUS, CROSSINGS,
+TRACKS or VERTICES is answered SLVERR and changes nothing.
 
 ======== ============ ======================================================
 Address  Name         Content
 ======== ============ ======================================================
 0x0000   ID           0x4D544631
 0x0004   STATUS       [0] running: a crossing has been accepted since the
-                      core reset; [7:4] LANES; other bits 0
-0x0008   SEED_DROP    [15:0] counter
-0x000C   OWN_DROP     [15:0] counter
-0x0010   NBR_DROP     [15:0] counter
+                      core reset; [7:4] LANES; [11:8] revision; other bits 0
+0x0008   SEED_DROP    [15:0] counter; a write clears it
+0x000C   OWN_DROP     [15:0] counter; a write clears it
+0x0010   NBR_DROP     [15:0] counter; a write clears it
 0x0014   CROSSINGS    [15:0] counter
 0x0018   TRACKS       [15:0] counter
 0x001C   VERTICES     [15:0] counter
@@ -195,6 +197,10 @@ Address  Name         Content
 
 A counter read returns its value in some core cycle between the acceptance
 of the read address and the read response.
+
+The revision in STATUS[11:8] is the block's layout revision: 0 in releases
+1.0 to 1.2 and 1 from release 1.3. Software may read it to tell whether the
+drop counters can be cleared by a write.
 
 3.3 Table access
 ----------------
@@ -230,7 +236,9 @@ a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, asserting
 samples the macro within the same bound. When a read and a write can
 both be accepted in one ``axi_clk`` cycle, the write is accepted first, and
 the read waits until the write's response has been accepted. A read that
-follows a write to the same word returns the written value.
+follows a write to the same table word returns the written value. A read
+that follows a write to a drop counter returns 0 plus the increments since
+the clear (section 4.5), not the written data.
 
 4.2 AXI4-Lite and lanes on one table word
 -----------------------------------------
@@ -274,6 +282,70 @@ stub words in the first cycle after ``rst_n`` ends    accepted as in every later
 both resets together                                  each behaves as alone
 ==================================================== ========================================================
 
+A clear write to a drop counter around a reset is given in section 4.5.
+
 Tables keep their content through both resets. Their content at power-up is
 undefined, and software loads every word that the lanes can read before it
 sends stubs.
+
+4.5 Clear of a drop counter
+---------------------------
+
+Let edge *A* be the ``axi_clk`` edge that accepts a write to SEED_DROP,
+OWN_DROP or NBR_DROP (``s_axi_awvalid``, ``s_axi_wvalid``,
+``s_axi_awready`` and ``s_axi_wready`` all 1). The slave executes the write
+in the ``axi_clk`` cycle that follows *A* and raises ``s_axi_bvalid`` at the
+next edge, *A* + 1. The clear is decoded from the slave's own state and
+address registers and is high for that one ``axi_clk`` cycle, which holds two
+``clk`` edges, the second being the one that coincides with *A* + 1. The
+counter takes 0 at both edges, so that it holds 0 from edge *A* + 1 on, plus
+the increments counted at later ``clk`` edges. The outcomes are below.
+
+========================================= ============================================================
+Case                                      Outcome
+========================================= ============================================================
+clear alone                               the counter reads 0 from edge *A* + 1
+clear and an increment at one ``clk``     the clear wins: the counter takes 0 and that increment is
+edge                                      lost; this holds at both ``clk`` edges of the clear
+clear at saturation (0xFFFF)              the counter takes 0 and counts again from there
+increment at the first ``clk`` edge after counted: the counter reads the increment's step
+*A* + 1
+the other two counters                    unchanged: each clear reaches only its own counter
+read of the cleared counter               a read accepted after the write's response returns 0 plus
+                                          the increments counted from the ``clk`` edge after *A* + 1
+                                          on; a read can be accepted no earlier than that, since the
+                                          slave serves one access at a time
+written data and byte strobes             ignored; any ``s_axi_wstrb`` clears the counter
+write to ID, STATUS, CROSSINGS, TRACKS,   SLVERR; no counter changes
+VERTICES
+========================================= ============================================================
+
+The crossing from ``axi_clk`` to ``clk`` is synchronous: ``axi_clk`` is
+``clk`` divided by two, rising with every other ``clk`` edge, so the clear is
+timed as an ordinary path of one ``clk`` period (1.0 ns) less the
+crossing's uncertainty and the capture setup, and needs no synchroniser. It
+gains a clear that takes effect at a known edge, with no latency beyond the
+write's own response, and loses the increments of the two ``clk`` cycles that
+the clear spans, which are not counted.
+
+The clear and the two resets meet as below. Edges are ``axi_clk`` edges.
+
+============================================== ============================================================
+Case                                           Outcome
+============================================== ============================================================
+``rst_n`` low in the cycles round a clear      both the reset and the clear take the counter to 0, and it
+write accepted at *A*                          stays 0 until the reset ends; the write executes and is
+                                               answered OKAY
+clear write presented while ``rst_n`` is low   not accepted from the second edge that sees the core reset;
+                                               accepted once it ends, and then clears as alone
+clear write in the first cycle after ``rst_n`` accepted and executed as alone; the counter, already 0
+ends                                           after the reset, stays 0 plus the increments since
+``axi_rst_n`` first seen low at edge *A*       the write is abandoned with no response, and nothing is
+or before                                      cleared
+``axi_rst_n`` first seen low at *A* + 1 or     the counter is cleared, since the clear was high in the
+later                                          cycle before; the write has no response if that edge is
+                                               *A* + 1, and its response is abandoned after that
+clear write in the first cycle after           accepted and executed as alone
+``axi_rst_n`` ends
+============================================== ============================================================
+

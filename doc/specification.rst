@@ -506,7 +506,15 @@ The register map, the responses and the ordering of accesses are given in
 10. Status counters
 ===================
 
-Each counter is 16 bits, cleared by the core reset.
+Each counter is 16 bits, cleared by the core reset. From release 1.3, a
+write to SEED_DROP, OWN_DROP or NBR_DROP also clears that counter while
+traffic runs, with no core reset (*mtf_refit interface*, sections 3.2 and
+4.5). The clear is decoded on ``axi_clk`` from the slave's state and address
+registers, and is high for the one ``axi_clk`` cycle in which the write
+executes. Since ``axi_clk`` is ``clk`` divided by two, the crossing is
+synchronous and timed in one ``clk`` period; each counter's clock gate opens
+for the clear as for its reset, and the two ``clk`` cycles of the clear count
+no increment. STATUS[11:8] gives the block's revision, 1 from release 1.3.
 
 ============== ====================================================== ==========
 Counter        Counts                                                 Kind
