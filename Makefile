@@ -120,7 +120,9 @@ $(NETLIST): $(STAMPS)/synth.key
 # hold is repaired at the fast corner too. The final stage fills the routed
 # database that FINAL_FROM names: the flow's own, or the ECO's.
 FINAL_FROM ?= 5_route
-export FINAL_FROM
+FINAL_SCRIPT ?= flow/final.tcl
+FINAL_INPUT ?= $(FLOW_DIR)/$(FINAL_FROM).odb
+export FINAL_FROM FINAL_INPUT
 
 # $(call layout_rule,STAGE,SCRIPT,INPUTS,CORNERS)
 define layout_rule
@@ -137,7 +139,7 @@ $(eval $(call layout_rule,2_3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_pdn.o
 $(eval $(call layout_rule,3_place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/2_3_scan_swap.odb,slow))
 $(eval $(call layout_rule,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,slow fast))
 $(eval $(call layout_rule,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,slow fast))
-$(eval $(call layout_rule,6_final,flow/final.tcl,$(FLOW_DIR)/$(FINAL_FROM).odb,slow fast))
+$(eval $(call layout_rule,6_final,$(FINAL_SCRIPT),$(FINAL_INPUT),slow fast))
 
 # Netlist, abstract and extraction of the final stage, written beside its
 # database
@@ -239,6 +241,15 @@ release-1.1: release-1.0 eco-final
 eco-route: eco
 	$(call same_as_release,7_2_eco_route.def,$(RELEASE_1_1_HASHES),$(ECO_FLOW),1.1)
 
+# Release 1.2 rebuilt and proved equal to that release's spare stage and
+# final DEF
+RELEASE_1_2_HASHES := eco/release_1_2.sha256
+
+.PHONY: release-1.2
+release-1.2: release-1.1 spare-final
+	$(call same_as_release,8_2_spare_route.def,$(RELEASE_1_2_HASHES),$(SPARE_FLOW),1.2)
+	$(call same_as_release,6_final.def,$(RELEASE_1_2_HASHES),$(SPARE_FLOW),1.2)
+
 eco-model-check: eco-src
 	cd $(ECO_SRC) && $(PYTHON) model/check_model.py
 
@@ -283,6 +294,75 @@ spare-checks: spare-final
 else
 export SPARE_BASE
 $(eval $(call layout_rule,8_2_spare_route,flow/spare.tcl scripts/rerouted_nets.py,$(SPARE_BASE:.odb=.def),slow fast))
+endif
+
+# ----------------------------------------------------------------------------
+# Release 1.3: drop counters cleared by a write, in the metal layers only
+# ----------------------------------------------------------------------------
+# The RTL and test changes of release 1.3 are patches in eco/ on top of
+# release 1.1's, applied to a copy of the sources of their own. The change
+# is made from the spare cells of release 1.2's final layout, in a flow
+# folder of its own, and keeps every cell, fill and tap in its place.
+METAL_DIR     := build/metal
+METAL_SRC     := $(METAL_DIR)/src
+METAL_FLOW    := $(METAL_DIR)/flow
+METAL_PATCHES ?= $(ECO_PATCHES) eco/drop_clear.patch eco/drop_clear_tests.patch
+METAL_RTL     := $(addprefix $(METAL_SRC)/,$(DESIGN_RTL))
+METAL_SIGNOFF := signoff/mtf_refit_metal.toml
+METAL_CHANGE  := eco/drop_clear_gates.txt
+
+# $(call metal_make,TARGETS)
+metal_make = $(MAKE) --no-print-directory FLOW_DIR=$(METAL_FLOW) RTL_FILES="$(METAL_RTL)" SIGNOFF=$(METAL_SIGNOFF) \
+	FINAL_FROM=9_2_metal_route FINAL_SCRIPT=flow/metal_final.tcl FINAL_INPUT=$(METAL_FLOW)/9_2_metal_route.def METAL_BASE=$(SPARE_FLOW)/6_final.odb BASE_FLOW=$(FLOW_DIR) \
+	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
+
+ifeq ($(METAL_BASE),)
+$(METAL_DIR)/keys/src.key: FORCE
+	$(call content_key,$(ECO_INPUTS) $(METAL_PATCHES) $(ECO_FAULTS) scripts/eco_design.py,$(METAL_SRC))
+
+$(METAL_SRC)/design.json: $(METAL_DIR)/keys/src.key
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/faults
+	cp -r rtl model tb tests design.json $(METAL_SRC)/
+	for change in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$change || exit 1; done
+	cd $(METAL_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(METAL_DIR))/cases.log
+	for fault in $(ECO_FAULTS); do \
+	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(METAL_SRC)/#' $$fault > $(METAL_SRC)/faults/$$(basename $$fault) || exit 1; done
+	$(PYTHON) scripts/eco_design.py --prefix $(METAL_SRC) design.json > $@.new
+	mv $@.new $@
+
+.PHONY: metal-src metal-synth metal metal-final metal-model-check
+metal-src: $(METAL_SRC)/design.json
+
+metal-synth: metal-src
+	$(call metal_make,$(METAL_FLOW)/1_synth/$(TOP).v)
+
+metal: metal-synth release-1.2
+	$(call metal_make,$(METAL_FLOW)/9_2_metal_route.def)
+
+metal-final: metal-synth release-1.2
+	$(call metal_make,$(METAL_FLOW)/6_final.gds $(METAL_FLOW)/6_final.v)
+
+metal-model-check: metal-src
+	cd $(METAL_SRC) && $(PYTHON) model/check_model.py
+
+# The four-state reset check on the copy as it stands, so that a fault
+# planted in it is kept
+.PHONY: metal-reset-check
+metal-reset-check:
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(METAL_RTL)" CHECK_DIR=$(METAL_DIR)/checks
+else
+# Inside the flow folder of release 1.3: the change on spares, then its
+# routing with every other wire held
+export METAL_BASE METAL_CHANGE
+$(eval $(call layout_rule,9_1_metal_patch,flow/metal_patch.tcl scripts/metal_change.py,$(METAL_BASE:.odb=.def) $(NETLIST) $(METAL_CHANGE),slow fast))
+
+# The routing stage works on a copy read from the DEF, and writes the DEF
+# alone, which the final stage reads.
+$(STAMPS)/9_2_metal_route.key: $(FLOW_DIR)/9_1_metal_patch.def FORCE
+	$(call content_key,$(FLOW_DIR)/9_1_metal_patch.def flow/metal_route.tcl scripts/held_wires.py $(FLOW_COMMON) $(MACRO_LIBS),slow fast $(DONT_USE) $(LIBS_SLOW) $(LIBS_FAST) $(call layout_stage,SCRIPT,LOG))
+
+$(FLOW_DIR)/9_2_metal_route.def: $(STAMPS)/9_2_metal_route.key
+	FLOW_CORNERS='slow fast' $(call layout_stage,flow/metal_route.tcl,$(LOGS)/9_2_metal_route.log)
 endif
 
 # ----------------------------------------------------------------------------

@@ -150,7 +150,7 @@ spare-check-bad: $(FLOW_DIR)/6_final.def
 	@if $(call spare_run,$(SPARE_CHECK_DIR)/bad/bad.def,$(SPARE_CHECK_DIR)/bad/spare.rpt); then \
 	    echo "FAIL  the spare check passed a layout with broken spares"; exit 1; fi
 	@grep '^FAIL' $(SPARE_CHECK_DIR)/bad/spare.rpt | cut -c1-160
-	@for rule in 'lies within' 'spare input is on' 'loads spares' 'output but' 'on a clock net'; do \
+	@for rule in 'lies within' 'input of an unused spare is on' 'loads spares' 'only driver' 'on a clock net'; do \
 	    grep -q "^FAIL .*$$rule" $(SPARE_CHECK_DIR)/bad/spare.rpt || \
 	        { echo "FAIL  the bad case did not fail on: $$rule"; exit 1; }; \
 	done

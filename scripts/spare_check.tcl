@@ -102,32 +102,65 @@ verdict [expr {![llength $far] && [llength $boxes]}] [format \
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
-# Every input is on a net driven by the group's own tie cell, which loads
-# nothing but spares of that group, and every other output is open.
+# A spare whose output drives a net is used. An unused spare has every input
+# on the net of its group's own tie cell. A used spare has every input on
+# that tie net or on a net that a logic cell or another used spare drives,
+# and is its net's only driver. A tie net loads spares of its own group
+# alone, used or not.
 set tie_master [lindex $spare(cells) 0]$spare(flavour)
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        return port
+    }
+    return ""
+}
+
+set used {}
+dict for {number insts} $groups {
+    foreach inst $insts {
+        if {[[$inst getMaster] getName] eq $tie_master} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend used $inst
+            }
+        }
+    }
+}
+
 set untied {}
-set driven {}
+set unfed {}
 set shared {}
+set driven {}
 set clocked {}
 set fanouts {}
 dict for {number insts} $groups {
     foreach inst $insts {
+        set in_use [expr {$inst in $used}]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
             set pin "[$inst getName]/[$mterm getName]"
             if {[$iterm isInputSignal]} {
-                set driver ""
-                if {$net ne "NULL"} {
-                    foreach other [$net getITerms] {
-                        if {[$other isOutputSignal]} {
-                            set driver [$other getInst]
-                        }
-                    }
-                }
-                if {$driver eq "" || [[$driver getMaster] getName] ne $tie_master || $driver ni $insts} {
+                set driver [driver_of $net]
+                set own_tie [expr {$driver ne "" && $driver ne "port" && [[$driver getMaster] getName] eq $tie_master && $driver in $insts}]
+                if {!$in_use && !$own_tie} {
                     lappend untied $pin
+                } elseif {$in_use && !$own_tie} {
+                    if {$driver eq "" || ($driver ne "port" && [[$driver getMaster] getName] eq $tie_master)} {
+                        lappend unfed $pin
+                    } elseif {$driver ne "port" && [string match "$spare(prefix)*" [$driver getName]] && $driver ni $used} {
+                        lappend unfed $pin
+                    }
                 }
                 if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                     lappend clocked $pin
@@ -147,14 +180,26 @@ dict for {number insts} $groups {
                     }
                 }
             } elseif {$net ne "NULL"} {
-                lappend driven $pin
+                set drivers [llength [$net getBTerms]]
+                set loads 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        incr drivers
+                    } else {
+                        incr loads
+                    }
+                }
+                if {$drivers != 1 || $loads == 0} {
+                    lappend driven "$pin on [$net getName] ($drivers drivers, $loads loads)"
+                }
             }
         }
     }
 }
-verdict [expr {![llength $untied]}] "every spare input is on its group's tie net" $untied
+verdict [expr {![llength $untied]}] "every input of an unused spare is on its group's tie net" $untied
+verdict [expr {![llength $unfed]}] "every input of a used spare is on its group's tie net or a driven logic net" $unfed
 verdict [expr {![llength $shared]}] "every tie net loads spares of its own group alone" $shared
-verdict [expr {![llength $driven]}] "every spare output but the tie cells' is open" $driven
+verdict [expr {![llength $driven]}] "every used spare output is its net's only driver and has a load" $driven
 
 # The flops' clock, scan input and scan enable are tied, and their outputs
 # open, so no spare is on a clock net or in a scan chain.
@@ -167,6 +212,10 @@ dict for {number insts} $groups {
     }
 }
 foreach inst $flops {
+    if {$inst in $used} {
+        lappend clocked "[$inst getName] is used"
+        continue
+    }
     foreach pin {CLK SI SE} {
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL" || ![string match "$spare(prefix)*" [$net getName]]} {
@@ -208,5 +257,21 @@ dict for {number insts} $groups {
 }
 puts [format "spares: %d groups, %d cells, %.1f um2, tie fanout %s" [dict size $groups] $count $area \
     [expr {[llength $fanouts] ? [tcl::mathfunc::max {*}$fanouts] : "none"}]]
+set used_area 0.0
+set kinds [dict create]
+foreach inst $used {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict incr kinds [regsub {_ASAP7.*} [$master getName] {}]
+}
+set untouched 0
+dict for {number insts} $groups {
+    if {![llength [lmap inst $insts {expr {$inst in $used ? 1 : [continue]}}]]} {
+        incr untouched
+    }
+}
+puts [format "spares used: %d cells, %.1f um2 (%s); unused: %d cells; groups with no used cell: %d" \
+    [llength $used] $used_area [join [lmap {kind number} [lsort -stride 2 $kinds] {string cat "$number $kind"}] ", "] \
+    [expr {$count - [llength $used]}] $untouched]
 puts "SPARE CHECK [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
