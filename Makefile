@@ -314,7 +314,7 @@ METAL_CHANGE  := eco/drop_clear_gates.txt
 # $(call metal_make,TARGETS)
 metal_make = $(MAKE) --no-print-directory FLOW_DIR=$(METAL_FLOW) RTL_FILES="$(METAL_RTL)" SIGNOFF=$(METAL_SIGNOFF) \
 	FINAL_FROM=9_2_metal_route FINAL_SCRIPT=flow/metal_final.tcl FINAL_INPUT=$(METAL_FLOW)/9_2_metal_route.def METAL_BASE=$(SPARE_FLOW)/6_final.odb BASE_FLOW=$(FLOW_DIR) \
-	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
+	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' PICTURE_NETS=$(METAL_FLOW)/reports/9_metal.new_nets.rpt $(1)
 
 ifeq ($(METAL_BASE),)
 $(METAL_DIR)/keys/src.key: FORCE
@@ -447,8 +447,8 @@ model-check:
 
 # Lock, design, bench, coverage and mutants of the sign-off
 .PHONY: function
-function: eco-src
-	signoff run $(SPARE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
+function: metal-src
+	signoff run $(METAL_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 .PHONY: lane-check
 lane-check:
@@ -482,7 +482,7 @@ reset-check-bad: $(RESET_DIR)/files.f
 
 # Everything that CI runs
 .PHONY: ci
-ci: tools-present model-check eco-model-check function lane-check reset-check reset-check-bad ci-layout
+ci: tools-present model-check eco-model-check metal-model-check function lane-check reset-check reset-check-bad ci-layout
 
 # ----------------------------------------------------------------------------
 # Views
@@ -498,6 +498,7 @@ doc/images/layout.png: $(REPORTS)/layout.png
 $(REPORTS)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_PNG=$@ $(if $(PICTURE_GROUPS),PICTURE_GROUPS='$(PICTURE_GROUPS)') \
+	    $(if $(PICTURE_NETS),PICTURE_NETS=$(PICTURE_NETS)) \
 	    $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/def_to_gds.py
@@ -544,16 +545,22 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Releases 1.0 and 1.1 are built and proved equal to their releases, then
-# the spare ECO makes release 1.2, which sign-off and the own checks judge.
-# SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
+# Releases 1.0, 1.1 and 1.2 are built and proved equal to their releases,
+# then the metal-only change makes release 1.3, which sign-off and the own
+# checks judge. SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.1
-signoff: release-1.1 spare-final $(MACRO_LIBS)
+.PHONY: signoff signoff-1.2 signoff-1.1
+signoff: release-1.2 metal-final $(MACRO_LIBS)
+	signoff run $(METAL_SIGNOFF) --out build/signoff/$(basename $(notdir $(METAL_SIGNOFF))) $(SIGNOFF_FLAGS)
+	$(call metal_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
+	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+
+# Sign-off of release 1.2 as it was released
+signoff-1.2: release-1.1 spare-final $(MACRO_LIBS)
 	signoff run $(SPARE_SIGNOFF) --out build/signoff/$(basename $(notdir $(SPARE_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call spare_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
-	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad)
 
 # Sign-off of release 1.1 as it was released
 signoff-1.1: release-1.1 $(MACRO_LIBS)

@@ -165,40 +165,65 @@ The Liberty and LEF views are checked against the routed database by
 
 From release 1.2 the block carries 83 groups of spare cells (floorplan note,
 section 8), so that a logic fix after tape-out can be made in the metal and
-via layers alone. Such a change keeps every cell, fill and tap in its place
-and every base layer as released. It may change the signal wiring on M1 to
-M7 and the vias V1 to V6. V7, M8, V8 and M9, which carry the chip grid, stay
-as they are. A change is made on the final database of the release, by a
-scripted ECO stage in the block's flow, in the steps below.
+via layers alone. Release 1.3 is such a change. It keeps every cell, fill
+and tap in its place and every base layer as released, changes the signal
+wiring on M1 to M7 and the vias V1 to V6, and leaves V7, M8, V8 and M9,
+which carry the chip grid, as they are. A change is made on the final
+database of the release, by scripted stages in the block's flow
+(``flow/metal_patch.tcl``, ``flow/metal_route.tcl`` and
+``flow/metal_final.tcl``), in the steps below.
 
-1. The fix is written as an RTL patch in ``eco/`` and synthesized on a copy,
-   as for release 1.1, to find the gates that it adds to each changed
-   register's cone.
-2. Each new gate is mapped to a spare of the same function. A group is
-   found by query on the cell names, which follow the pattern
-   ``spare_<group>_<cell>_<n>`` (``spare_017_nand2_2``, say), taking the
-   group nearest the cone's cells. Its tie cell is ``spare_<group>_tie``
-   and its tie net ``spare_<group>_tie_low``. Every logic cell lies within
-   30.4 um of a whole group.
-3. Each spare input that the fix uses is disconnected from its tie net and
-   connected to its functional net, and the spare's output, which is open,
-   is connected to its loads. A spare flop's clock pin goes to the nearest
-   leaf net of the clock tree, and its scan input and scan enable stay tied
-   (a spare flop joins no chain). Inputs that the fix leaves unused stay
-   tied.
-4. The wiring of every net whose pins changed is destroyed and routed
-   again incrementally, on M1 to M7, with every cell locked. The fill of
-   the release stays in place.
-5. The change has its own sign-off configuration with the same limits and
+1. The fix is written as an RTL patch in ``eco/``, and the RTL of the new
+   release is synthesized on a copy of the sources as the reference of the
+   equivalence check. A cone resynthesis, as in release 1.1, gives gates of
+   every type and cannot be mapped onto spares, so the change itself is
+   written at gate level from the spare types alone (NAND2, NOR2, INV, BUF,
+   AOI21, OAI21, XOR2 and the scan flop), as in
+   ``eco/drop_clear_gates.txt``.
+2. The written change names existing nets by their function over registers
+   and ports, never by instance name. The change's script simulates the
+   final netlist and takes the shallowest net of each function, and the
+   pins that carry a function within a unit's cells, such as the core reset
+   inside one counter.
+3. Each gate is mapped to a spare of its type, found by query on the cell
+   names (``spare_<group>_<cell>_<n>``), in the group nearest the gate's
+   loads, or the centre of its inputs and loads where its loads are other
+   new gates. Gates that share a value input on a tie net take one group,
+   since a tie net may load spares of its own group alone. A used spare's
+   inputs leave the tie net and its open output is connected.
+4. A load farther than one stage from its driver gets a chain of spare
+   buffers. One stage is 56.2 um of wire on M2 to M4 for an x1 driver,
+   which the wire model of the floorplan note (section 8.2) gives 60 ps.
+5. A spare flop is best avoided: a clear or enable decoded from existing
+   registers meets the crossing's budget of one ``clk`` period. If one is
+   used, its clock pin goes on a leaf net of its own clock driven by a tree
+   buffer, never a clock gate's output, which passes edges only while the
+   gate is open; it is stitched in the metal into a chain of the same clock
+   that stays within the chain length, and its clock pin is listed under
+   ``except`` in the configuration by name with its reason. Release 1.3
+   uses no spare flop.
+6. Every net whose pins changed loses its wires and is routed again, with
+   every other net's wires held. The router moves neighbours and clock
+   wires on a routed block whatever their wire type, so the routing stage
+   works on a copy read from the DEF, in which every other net's wires
+   become fixed special wires, and the changed nets' routes are then taken
+   back into the patched DEF. The fill of the release stays in place, and
+   nothing is filled again.
+7. The change has its own sign-off configuration with the same limits and
    a ``[frozen]`` table whose ``start`` is the final DEF of the release and
    whose ``keep`` holds ``ports``, ``base_layers``, ``pins``, ``pin_order``,
    ``outline`` and ``clock_tree``, with ``layers = ["V7", "M8", "V8",
-   "M9"]``. The
-   ``base_layers`` item fails on any cell that was added, removed, resized
-   or moved, fill included, so the used spares are not listed under
-   ``except``. A used spare flop's clock pin is a change of the clock tree,
-   and is listed under ``except`` by name with its reason.
+   "M9"]``, the layers whose wires, vias and fill must stay as they are.
+   ``base_layers`` fails on any cell that was added, removed, resized or
+   moved, fill included, so the used spares are not listed under
+   ``except``.
 
-The used spares must then meet the block's timing at both corners. A wire
-of 30.4 um on M2 to M4, driven by an x1 gate, adds about 30 ps at SS, and
-a fix that goes out to a group and back adds twice that.
+The used spares must meet the block's timing at both corners. A wire of
+30.4 um on M2 to M4, driven by an x1 gate, adds about 30 ps at SS, and a fix
+that goes out to a group and back adds twice that. A hold miss on a new path
+is mended with a spare buffer or a longer route, never with a new cell.
+
+Release 1.3 used 35 of the 996 spare cells (run r26): 12 NAND2x1, 11
+NOR2x1, 3 INVx1, 3 INVx2, 2 BUFx2 as repeaters and 4 XOR2x2. 961 spare cells
+are left, and 73 of the 83 groups have no used cell. No spare flop, AOI21
+or OAI21 was used, so all 83 spare flops, AOI21 and OAI21 gates remain.

@@ -86,10 +86,15 @@ if {$faults} {
 }
 
 set listing [open [file join $reports 9_metal.touched.rpt] w]
+set added [open [file join $reports 9_metal.new_nets.rpt] w]
 foreach name [lsort [dict keys $touched]] {
     puts $listing $name
+    if {[dict get $touched $name] eq "new"} {
+        puts $added $name
+    }
 }
 close $listing
+close $added
 puts "Metal: [dict size $touched] nets touched, $wires of them had wires"
 foreach name $unloaded {
     puts "Metal: net $name keeps its driver and has no load left"

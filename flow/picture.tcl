@@ -53,3 +53,46 @@ dict for {group box} $boxes {
 }
 exec convert $::env(PICTURE_PNG) -fill none -stroke magenta -strokewidth 2 -draw [join $draw " "] $::env(PICTURE_PNG)
 puts "picture: [dict size $boxes] groups drawn"
+
+# Nets of a change (PICTURE_NETS, a file of names) as lines from each
+# driver to its loads, and the spare cells that drive them as dots
+proc pixel {x y} {
+    global die scale
+    return "[expr {int(($x - [$die xMin]) * $scale)}],[expr {int(([$die yMax] - $y) * $scale)}]"
+}
+
+if {[info exists ::env(PICTURE_NETS)]} {
+    set lines {}
+    set dots {}
+    set count 0
+    foreach name [split [string trim [read [open $::env(PICTURE_NETS)]]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "picture: no net $name"
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                lappend loads [list $x $y]
+            }
+        }
+        foreach load $loads {
+            lappend lines "line [pixel {*}$driver] [pixel {*}$load]"
+        }
+        lassign [split [pixel {*}$driver] ,] px py
+        lappend dots "circle $px,$py [expr {$px + 3}],$py"
+        incr count
+    }
+    exec convert $::env(PICTURE_PNG) -fill none -stroke yellow -strokewidth 1 -draw [join $lines " "] \
+        -fill red -stroke red -draw [join $dots " "] $::env(PICTURE_PNG)
+    puts "picture: $count nets of the change drawn"
+}

@@ -247,6 +247,16 @@ set macro_area 0.0
 foreach inst $macro_list {
     set macro_area [expr {$macro_area + [area_of [$inst getMaster]]}]
 }
+# A spare whose output drives a net serves the logic and counts with it.
+proc spare_in_use {cell} {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match *TIELO* [[$cell getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set spare_area 0.0
 foreach cell $cells {
     set master [$cell getMaster]
@@ -256,7 +266,7 @@ foreach cell $cells {
     if {[um $y] >= $south_top && [um $y] < $north_bottom} {
         set band_area [expr {$band_area + $area}]
     }
-    if {[string match $spare(prefix)* [$cell getName]]} {
+    if {[string match $spare(prefix)* [$cell getName]] && ![spare_in_use $cell]} {
         set spare_area [expr {$spare_area + $area}]
         continue
     }

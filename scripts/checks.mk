@@ -141,8 +141,8 @@ spare-check: $(FLOW_DIR)/6_final.def
 	@grep -q '^SPARE CHECK PASS$$' $(SPARE_CHECK_DIR)/spare.rpt
 
 # A copy with one group removed, one spare output driving a flop, one spare
-# input open, one spare flop clocked and one tie net loading a logic cell
-# must fail on each of these.
+# input open, one spare flop clocked, one tie net loading a logic cell and
+# one used spare on another group's tie net must fail on each of these.
 spare-check-bad: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(SPARE_CHECK_DIR)/bad
 	SPARE_DEF=$< SPARE_BAD_DEF=$(SPARE_CHECK_DIR)/bad/bad.def $(OPENROAD) scripts/spare_bad.tcl \
@@ -150,7 +150,7 @@ spare-check-bad: $(FLOW_DIR)/6_final.def
 	@if $(call spare_run,$(SPARE_CHECK_DIR)/bad/bad.def,$(SPARE_CHECK_DIR)/bad/spare.rpt); then \
 	    echo "FAIL  the spare check passed a layout with broken spares"; exit 1; fi
 	@grep '^FAIL' $(SPARE_CHECK_DIR)/bad/spare.rpt | cut -c1-160
-	@for rule in 'lies within' 'input of an unused spare is on' 'loads spares' 'only driver' 'on a clock net'; do \
+	@for rule in 'lies within' 'input of an unused spare is on' 'input of a used spare is on' 'loads spares' 'only driver' 'on a clock net'; do \
 	    grep -q "^FAIL .*$$rule" $(SPARE_CHECK_DIR)/bad/spare.rpt || \
 	        { echo "FAIL  the bad case did not fail on: $$rule"; exit 1; }; \
 	done

@@ -19,12 +19,15 @@ def wiring(path):
     if not start or not end:
         sys.exit(f"FAIL  {path} has no NETS section")
     nets = {}
+    pins = {}
     for entry in re.split(r"^\s*-\s+", text[start.end():end.start()], flags=re.MULTILINE)[1:]:
         name, _, body = entry.partition(" ")
         # The connections come first, and the wiring from its first keyword on
         found = WIRING.search(body)
         nets[name] = " ".join(body[found.start():].split()) if found else ""
-    return nets
+        head = body[:found.start()] if found else body
+        pins[name] = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+    return nets, pins
 
 
 def placed_cells(path, pattern):
@@ -61,18 +64,19 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    before = wiring(arguments.before)
-    after = wiring(arguments.after)
+    before, pins_before = wiring(arguments.before)
+    after, pins_after = wiring(arguments.after)
     pattern = re.compile(arguments.new_pattern)
     added = sorted(name for name in after if name not in before)
     removed = sorted(name for name in before if name not in after)
     changed = sorted(name for name in after if name in before and after[name] != before[name])
     unexpected = [name for name in added if not pattern.fullmatch(name)]
 
+    same_pins = [name for name in changed if pins_before[name] == pins_after[name]]
     lines = [f"nets before {len(before)}, after {len(after)}",
              f"added {len(added)} ({len(added) - len(unexpected)} matching {arguments.new_pattern})",
              f"removed {len(removed)}",
-             f"existing nets with new wiring {len(changed)}"]
+             f"existing nets with new wiring {len(changed)}, {len(same_pins)} of them with the same pins"]
     lines += [f"added    {name}" for name in unexpected]
     lines += [f"removed  {name}" for name in removed]
     cells = placed_cells(arguments.after, re.compile(arguments.cells)) if arguments.cells else {}
@@ -83,7 +87,8 @@ def main():
             distance, cell = min((abs(px - cx) + abs(py - cy), cell)
                                  for px, py in moved for cell, (cx, cy) in cells.items())
             nearest = f"  nearest {cell} {distance / arguments.units:.2f} um"
-        lines.append(f"rerouted {name}{nearest}")
+        kind = "same pins" if name in same_pins else "new pins"
+        lines.append(f"rerouted {name}  {kind}{nearest}")
     text = "\n".join(lines)
     with open(arguments.report, "w") as report:
         report.write(text + "\n")

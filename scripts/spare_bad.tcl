@@ -5,7 +5,8 @@
 # Run by openroad on SPARE_DEF; writes SPARE_BAD_DEF with the group nearest
 # the core's north-west corner removed, one spare output driving a flop's
 # data pin, one spare input taken off its tie net, one spare flop on a
-# clock net and one tie net loading a logic cell.
+# clock net, one tie net loading a logic cell and one used spare with an
+# input on another group's tie net.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -70,5 +71,19 @@ foreach inst [$block getInsts] {
 }
 [$load findITerm A] connect $tie
 puts "tie net [$tie getName] loads [$load getName]/A"
+
+# A used spare whose input is on another group's tie net
+lassign [lrange [lsort [dict keys $groups]] 4 5] fifth sixth
+set gate [$block findInst spare_${fifth}_nor2_2]
+set used_net [odb::dbNet_create $block spare_bad_used]
+[$gate findITerm Y] connect $used_net
+foreach inst [$block getInsts] {
+    if {[string match INVx* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] && $inst ne $load} {
+        [$inst findITerm A] connect $used_net
+        break
+    }
+}
+[$gate findITerm A] connect [$block findNet spare_${sixth}_tie_low]
+puts "used spare [$gate getName] has its input A on spare_${sixth}_tie_low"
 
 write_def $::env(SPARE_BAD_DEF)

@@ -7,7 +7,8 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.MULTILINE)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+DRIVEN_OUTPUT = re.compile(r"\.(Y|QN)\(\s*[^\s)]")
 STANDARD_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|SL|R|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
@@ -22,14 +23,15 @@ def count(path, spare_prefix):
     physical = collections.Counter()
     spares = 0
     others = 0
-    for master, name in INSTANCE.findall(text):
+    for master, name, body in INSTANCE.findall(text):
         if master in KEYWORDS:
             continue
         found = STANDARD_CELL.match(master)
         if not found:
             others += 1
             continue
-        if spare_prefix and name.startswith(spare_prefix):
+        # A spare whose output drives a net serves the logic.
+        if spare_prefix and name.lstrip("\\").startswith(spare_prefix) and not DRIVEN_OUTPUT.search(body):
             spares += 1
             continue
         kind = physical if PHYSICAL_ONLY.match(found.group(1)) else logic
