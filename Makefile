@@ -122,7 +122,7 @@ $(NETLIST): $(STAMPS)/synth.key
 FINAL_FROM ?= 5_route
 FINAL_SCRIPT ?= flow/final.tcl
 FINAL_INPUT ?= $(FLOW_DIR)/$(FINAL_FROM).odb
-export FINAL_FROM FINAL_INPUT
+export FINAL_FROM
 
 # $(call layout_rule,STAGE,SCRIPT,INPUTS,CORNERS)
 define layout_rule
@@ -353,7 +353,7 @@ metal-reset-check:
 else
 # Inside the flow folder of release 1.3: the change on spares, then its
 # routing with every other wire held
-export METAL_BASE METAL_CHANGE
+export METAL_BASE METAL_CHANGE FINAL_INPUT
 $(eval $(call layout_rule,9_1_metal_patch,flow/metal_patch.tcl scripts/metal_change.py,$(METAL_BASE:.odb=.def) $(NETLIST) $(METAL_CHANGE),slow fast))
 
 # The routing stage works on a copy read from the DEF, and writes the DEF

@@ -275,6 +275,92 @@ listed below.
        how a spare is found and connected, how its tie is cut and the
        ``[frozen]`` table that checks the change.
      - this repository's documents
+   * - DR-27
+     - A clear write and an increment meet at one ``clk`` edge of the
+       clear's two, and software cannot tell which increments were lost.
+     - minor
+     - The clear wins at both edges, and the increments of those two
+       cycles are not counted (interface, section 4.5).
+     - bench, run ``overflow``, clears at every phase of SEED_DROP's
+       increment and three of OWN_DROP's and NBR_DROP's; sign-off's
+       equivalence of the final netlist with the RTL (run r26)
+   * - DR-28
+     - A clear write accepted round a core or an AXI reset had no defined
+       outcome.
+     - minor
+     - The interface, section 4.5, gives the outcome for a reset before,
+       at and after the accepting edge, and for a write in the first
+       cycle after each reset.
+     - bench, run ``reset_both`` (two seeds), which must hit every class
+       of reset edge
+   * - DR-29
+     - Software could not tell whether a block clears its drop counters.
+     - minor
+     - STATUS[11:8] gives the revision, 1 from release 1.3, each bit from
+       a spare gate whose value input one wire sets.
+     - bench, every run's STATUS read (0x121); the own spare check admits
+       the value inputs on their own group's tie nets (run r26)
+   * - DR-30
+     - Release 1.2's review found the metal-only procedure never run.
+     - minor
+     - Release 1.3 ran it. The integration notes, section 8, now give the
+       written gate change, the function anchors, the repeaters, the rules
+       for a spare flop, the held wires, the kept fill, the ``layers``
+       list and the spares left.
+     - runs r26 and r27
+   * - DR-31
+     - Release 1.2's spare stage routed 63 existing nets again, three of
+       them ``clk`` leaf nets.
+     - minor
+     - The routing stage of release 1.3 holds every other net's wires as
+       fixed special wires in a scratch copy, and takes back only the
+       changed nets' routes. No clock net moved and no net with unchanged
+       pins was routed again.
+     - ``9_metal.rerouted.rpt`` and sign-off's ``[frozen]`` clock_tree
+       (run r26)
+   * - DR-32
+     - The spare reach is budgeted at 60 ps, about the block's worst setup
+       slack, and no document said which fixes it cannot serve.
+     - minor
+     - The floorplan note, section 8.2, gives the fixes that fail at the
+       farthest cell and the path class with least slack.
+     - flow timing through the farthest cells (run r26)
+   * - DR-33
+     - A cone resynthesis, as in release 1.1, gives gates of many types
+       (172 for the comparable read path in run r17), while a group holds
+       ten logic cells of seven types. And a clear put only into a
+       counter's data inputs does nothing while its clock gate is closed.
+     - serious
+     - The change is written at gate level from the spare types, and each
+       counter's local reset feeds both its data logic and its clock
+       gate's enable.
+     - sign-off's equivalence of the final netlist with the release 1.3
+       RTL; bench, clears while no increment opens the gate (run r26)
+   * - DR-34
+     - STATUS[11:8] = 1 cannot come from a tie net when every tie cell is
+       a tie-low and no cell may be added, and synthesis folds a constant
+       into the read multiplexer.
+     - minor
+     - Each bit is a written NOR2 and XOR2 on spares with a value input on
+       its group's tie net or that group's inverter of it, and the spare
+       check admits a tie net that loads its own group's spares, used or
+       not.
+     - own spare check and its bad input (run r26)
+   * - DR-35
+     - A spare flop hung on the nearest leaf can land on a clock gate's
+       output, and the nearest chain can be of the other clock.
+     - serious
+     - The clear is decoded from the slave's registers and uses no flop.
+       The integration notes, section 8, give the rules for a flop that a
+       later change may need.
+     - own spare check, which still rejects a clocked spare flop (run r26)
+   * - DR-36
+     - The interface said that a read after a write to the same word
+       returns the written value, which a drop counter does not.
+     - minor
+     - The rule holds for table words, and a drop counter reads 0 plus the
+       increments since the clear.
+     - bench, run ``tables``, writes with data to each drop counter
 
 3. Checked and held
 ===================

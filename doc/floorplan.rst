@@ -318,6 +318,18 @@ channel, and few lie in the others. The farthest cells are 28.0 um from a
 whole group, in the channel between the first two gain banks, and 27.3 um
 at the top of the west channel (run r23).
 
+A fix at the farthest cell adds about 55 ps of wire for both legs of 28 um,
+and a spare gate of about 25 ps on top, so it fails timing on any path with
+less than about 80 ps of setup slack at SS. The cells of that channel are
+the return registers of the second gain bank's lookup, with their hold and
+scan buffers, and the paths through them keep 540 ps or more at SS (flow
+extraction, run r26), so the spares there can serve any fix of these
+paths. The paths with least slack are the lanes' stage paths in the middle
+band, at +55 ps, where the groups stand a median 10 um away. A fix that adds
+a gate to such a path meets timing only with a group within about 15 um,
+and a lane cell in the upper half of the band beyond that distance cannot
+take one without its path losing the margin.
+
 8.3 Lattice
 -----------
 
@@ -376,3 +388,70 @@ nets routed again               146
 The nets routed again are the 83 tie nets and the 63 moved nets, three of
 them leaf nets of the ``clk`` tree. Sign-off's slacks in both modes, the
 clock insertion delays and the skews are those of release 1.1.
+
+8.5 Release 1.3
+---------------
+
+Release 1.3 clears the drop counters by a register write and gives the
+revision in STATUS[11:8] (specification, section 10), with spare gates of
+release 1.2's final layout alone. Every cell, fill and tap stays in its
+place, and V7 to M9 stay as released. The change is written at gate level
+in ``eco/drop_clear_gates.txt``. It decodes each counter's clear from the
+slave's state and address registers, with the register space, the slowest
+term, entering last, and makes for each counter a local reset, the core
+reset taken low also by the clear, from one NAND2 and one INVx2. The
+counter's reset pins and its clock gate's enable term move from the core
+reset's nets to the local reset. The write response takes the clear's
+decode into the SLVERR bit, and each revision bit is a NOR2 of the STATUS
+select with a value input, merged into its read-data bit by an XOR2, since
+the two are never 1 together. The value input on the group's tie-low net
+reads 1 and on the group's inverter of that net reads 0, so a later change
+sets a bit by moving one wire.
+
+The drop counters do not sit where their units do. Placement pulled each
+counter's flops beside the AXI4-Lite slave's read multiplexer, so they lie
+in the middle band at about (55, 85) to (61, 88), and the clears run about
+40 to 70 um from the slave's decode, not across the die. A load more than
+one stage from its driver gets a spare buffer. One stage is 56.2 um, the
+wire that the model of section 8.2 gives 60 ps with an x1 driver, and two
+clears got one buffer each. The clear paths are timed as ordinary paths
+from ``axi_clk`` to ``clk`` in one ``clk`` period less the crossing's 50 ps
+uncertainty and the clock gate's setup. Their figures at SS are below, from
+the flow's extraction (run r26).
+
+============ ================ ========= ========== ========== ===========
+Counter      clear route      repeaters arrival    required   setup slack
+============ ================ ========= ========== ========== ===========
+SEED_DROP    123 um           1         1,006.7 ps 1,147.9 ps +141.1 ps
+OWN_DROP     190 um           1         1,080.9 ps 1,140.9 ps +60.0 ps
+NBR_DROP     81 um            0         986.8 ps   1,147.0 ps +160.1 ps
+============ ================ ========= ========== ========== ===========
+
+The route is the wire from the decode to the clock gate's enable, local
+reset included, and the times count from the ``axi_clk`` edge with both
+trees' insertion. The write response and the revision bits stay inside
+``axi_clk`` and keep 441 ps and more of setup slack and 41 ps and more of
+hold slack at FF.
+
+The routing stage holds every other net's wires as fixed special wires in a
+copy read from the DEF, so the router moves no neighbour and no clock net.
+The changes are counted below (run r26).
+
+=============================== ==========
+Change                          Count
+=============================== ==========
+cells added                     0
+cells removed                   0
+cells resized or moved          0
+spare cells used                35
+new nets                        35
+existing nets routed again      32
+of them with the same pins      0
+=============================== ==========
+
+The 32 existing nets routed again are those whose pins changed: the tie
+nets of the used spares' groups, the nets of the anchors that the new gates
+tap, the data nets of ``s_axi_bresp[1]`` and ``s_axi_rdata[11:8]``, and the
+core reset's nets that lost the counters' pins. One of these, a buffered
+copy of the core reset, kept its driver and lost every load.
+

@@ -14,10 +14,12 @@ import sys
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 SEQUENTIAL = ("SDF", "DFF", "ICG", "DHL", "DLL")
 
-# Spare masters that serve each cell of the change, by preference
+# Spare masters that serve each cell of the change, by preference. An AOI21
+# with B on its tie net, or an OAI21 with A2 on it, is a NAND2, and an AOI21
+# with A1 and A2 on one net is a NOR2.
 SPARE_KINDS = {
-    "NAND2": ["NAND2x1"],
-    "NOR2": ["NOR2x1"],
+    "NAND2": ["NAND2x1", "AOI21x1", "OAI21x1"],
+    "NOR2": ["NOR2x1", "AOI21x1"],
     "INV": ["INVx1", "INVx2"],
     "INVX2": ["INVx2"],
     "BUF": ["BUFx2"],
@@ -34,6 +36,23 @@ INPUT_PINS = {
     "AOI21": ["A1", "A2", "B"],
     "OAI21": ["A1", "A2", "B"],
     "XOR2": ["A", "B"],
+}
+
+# Inputs that each spare master takes for the change's inputs, in order
+MASTER_PINS = {
+    "NAND2x1": ["A", "B"],
+    "NOR2x1": ["A", "B"],
+    "INVx1": ["A"],
+    "INVx2": ["A"],
+    "BUFx2": ["A"],
+    "AOI21x1": ["A1", "A2", "B"],
+    "OAI21x1": ["A1", "A2", "B"],
+    "XOR2x2": ["A", "B"],
+}
+STAND_IN_PINS = {
+    ("NAND2", "AOI21x1"): [["A1"], ["A2"]],
+    ("NAND2", "OAI21x1"): [["A1"], ["B"]],
+    ("NOR2", "AOI21x1"): [["A1", "A2"], ["B"]],
 }
 
 # Wire model of the floorplan note, section 8.2: an x1 driver of 5.1 kOhm
@@ -198,15 +217,22 @@ def read_change(path):
             anchors[name.strip()] = expression.strip()
         elif words[0] == "gate":
             group = None
+            at_loads = False
+            at_inputs = False
             inputs = []
             for word in words[3:]:
                 if word.startswith("group="):
                     group = word.split("=", 1)[1]
+                elif word == "place=loads":
+                    at_loads = True
+                elif word == "place=inputs":
+                    at_inputs = True
                 else:
                     inputs.append(word)
             if words[2] not in INPUT_PINS or len(inputs) != len(INPUT_PINS[words[2]]):
                 sys.exit(f"{path}:{number}: {words[2]} takes {len(INPUT_PINS.get(words[2], []))} inputs")
-            gates.append({"name": words[1], "cell": words[2], "inputs": inputs, "group": group})
+            gates.append({"name": words[1], "cell": words[2], "inputs": inputs, "group": group, "at_loads": at_loads,
+                          "at_inputs": at_inputs})
         elif words[0] == "data":
             data.append((words[1], words[2]))
         elif words[0] == "move":
@@ -334,6 +360,27 @@ def main():
             sys.exit(f"move {prefix} {anchor}: no pin found")
         moved_pins[gate].extend(found)
         report.append(f"move   {prefix}* pins on {anchor}: {len(found)} to {gate}")
+    def data_source(source):
+        """The net on a register's data pin, or the input of the buffer or
+        inverter that drives it."""
+        kind, register = source.split(":", 1)
+        net = cells[register_instance(cells, register)][1]["D"]
+        if kind == "old":
+            return net
+        if kind == "chainin":
+            # Back through the single-load buffers that drive the pin
+            while net in drivers and cells[drivers[net][0]][0].startswith("BUF") and len(loads[cells[drivers[net][0]][1]["A"]]) == 1:
+                net = cells[drivers[net][0]][1]["A"]
+            if net == cells[register_instance(cells, register)][1]["D"]:
+                sys.exit(f"{source}: no buffer drives the data pin")
+            return net
+        driver = drivers.get(net)
+        master = cells[driver[0]][0] if driver else ""
+        wanted = "BUF" if kind == "bufin" else "INV"
+        if not master.startswith(wanted) or driver[1] != "Y":
+            sys.exit(f"{source}: the data pin is driven by {master or 'no cell'}, not by a {wanted}")
+        return cells[driver[0]][1]["A"]
+
     data_pins = {}
     for register, gate in data:
         flop = register_instance(cells, register)
@@ -380,8 +427,8 @@ def main():
     def input_point(source, near):
         if source in gate_by_name:
             return places[chosen[source]] if source in chosen else None
-        if source.startswith("old:"):
-            return place_of(register_instance(cells, source[4:]))
+        if source.split(":")[0] in ("old", "bufin", "invin", "chainin"):
+            return place_of(register_instance(cells, source.split(":", 1)[1]))
         if source == "tie":
             return None
         nets = carriers.get(source)
@@ -398,20 +445,40 @@ def main():
         if gate["group"]:
             group_members[gate["group"]].append(gate["name"])
 
-    def load_target(name):
-        fixed = fixed_loads(name)
-        if fixed:
-            return centre(fixed)
-        return centre([load_target(consumer) for consumer in consumers[name]])
+    # Ideal points: each gate moves to the centre of its inputs' drivers and
+    # its loads, the registers, moved pins and existing nets staying put, and
+    # the gates of one group sharing a point. The spares are then taken in
+    # the order written, each nearest its gate's point.
+    ideal = {}
+    for gate in gates:
+        fixed = fixed_loads(gate["name"])
+        inputs = [input_point(source, None) for source in gate["inputs"]
+                  if source not in gate_by_name and source != "tie"]
+        ideal[gate["name"]] = centre(([centre(fixed)] if fixed else []) + inputs) or (0.0, 0.0)
+    for _ in range(50):
+        for gate in gates:
+            name = gate["name"]
+            if gate["at_loads"]:
+                continue
+            points = []
+            for source in gate["inputs"]:
+                if source in gate_by_name:
+                    points.append(ideal[source])
+                elif source != "tie":
+                    points.append(input_point(source, ideal[name]))
+            if not gate["at_inputs"]:
+                points += [ideal[consumer] for consumer in consumers[name]]
+                fixed = fixed_loads(name)
+                if fixed:
+                    points.append(centre(fixed))
+            ideal[name] = centre(points)
+        for members in group_members.values():
+            point = centre([ideal[member] for member in members])
+            for member in members:
+                ideal[member] = point
 
     def target_of(gate):
-        members = group_members[gate["group"]] if gate["group"] else [gate["name"]]
-        fixed = [point for member in members for point in fixed_loads(member)]
-        if fixed:
-            return centre(fixed)
-        points = [input_point(source, None) for member in members for source in gate_by_name[member]["inputs"]]
-        points += [load_target(member) for member in members]
-        return centre(points)
+        return ideal[gate["name"]]
 
     group_of_key = {}
     for gate in gates:
@@ -439,7 +506,8 @@ def main():
                 group_of_key[gate["group"]] = group
         used.add(cell)
         chosen[gate["name"]] = cell
-        report.append(f"gate   {gate['name']:18s} {gate['cell']:5s} on {cell:22s} at ({places[cell][0]:7.2f}, {places[cell][1]:7.2f})")
+        report.append(f"gate   {gate['name']:18s} {gate['cell']:5s} on {cell:22s} at ({places[cell][0]:7.2f}, {places[cell][1]:7.2f})"
+                      f" for ({target[0]:7.2f}, {target[1]:7.2f})")
 
     # Nets of the inputs, the nearest carrier of each anchor
     def group_of(cell):
@@ -448,16 +516,19 @@ def main():
     connections = []
     for gate in gates:
         cell = chosen[gate["name"]]
-        for pin, source in zip(INPUT_PINS[gate["cell"]], gate["inputs"]):
+        master = spares[group_of(cell)][cell]
+        pins = STAND_IN_PINS.get((gate["cell"], master), [[pin] for pin in MASTER_PINS[master]])
+        for pin_list, source in zip(pins, gate["inputs"]):
             if source in gate_by_name:
                 net = source
-            elif source.startswith("old:"):
-                net = cells[register_instance(cells, source[4:])][1]["D"]
+            elif source.split(":")[0] in ("old", "bufin", "invin", "chainin"):
+                net = data_source(source)
             elif source == "tie":
                 net = tie_nets[group_of(cell)]
             else:
                 net = min(carriers[source], key=lambda candidate: (depth_of(candidate), distance(net_place(candidate), places[cell])))
-            connections.append((cell, pin, net))
+            for pin in pin_list:
+                connections.append((cell, pin, net))
 
     # Repeaters: each load beyond one stage gets a chain of its own
     reach = stage_length(args.stage_budget)
