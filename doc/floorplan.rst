@@ -201,8 +201,11 @@ not on the model. The scan shift mode has no model.
 6. Routed figures
 =================
 
-The routed figures of release 1.2 are given below (run r23), with those of
-release 1.1 (run r20) where they differ. Clock figures are the mean arrival
+The routed figures of release 1.3 are given below (run r27), with those of
+release 1.1 (run r20) where they differ. Release 1.2 (run r23) had an
+``axi_clk`` insertion delay 0.2 ps shorter and skews up to 0.3 ps smaller,
+with the same clock wiring, since the new wires of release 1.3 add a
+little coupling to the clock nets. Clock figures are the mean arrival
 at the registers from the clock pin and the spread of the arrivals, midway
 between early and late, at each corner.
 
@@ -212,16 +215,17 @@ Figure                        SS                 FF                 Release 1.1
 routed utilization            64.6% (64.2%                          64.2%
                               without spares)
 middle band density           55.6%                                 55.0%
-``clk`` insertion delay       276.8 ps           165.6 ps
+``clk`` insertion delay       276.9 ps           165.6 ps
 ``clk`` skew, registers       29.3 ps            19.4 ps
-``clk`` skew, with macros     36.8 ps            20.7 ps
-``axi_clk`` insertion delay   279.3 ps           163.3 ps
-``axi_clk`` skew              3.7 ps             2.8 ps
+``clk`` skew, with macros     36.9 ps            20.7 ps
+``axi_clk`` insertion delay   279.5 ps           163.4 ps
+``axi_clk`` skew              4.0 ps             2.9 ps
 ============================= ================== ================== ===============
 
 The insertion delays are the sign-off's, and the skews the project's own
 clock check, which reads the flow's extraction. The sign-off's own skew
-figure is 28.6 ps at SS, as in release 1.1 (22.5 ps in release 1.0). The
+figure is 28.6 ps at SS, as in releases 1.1 and 1.2 (22.5 ps in release
+1.0). The
 macros' clock pins hang on leaf buffers of the register tree, which reach
 them up to 16 ps after the latest register. The middle band density
 counts the spare cells in the band.
@@ -396,46 +400,52 @@ Release 1.3 clears the drop counters by a register write and gives the
 revision in STATUS[11:8] (specification, section 10), with spare gates of
 release 1.2's final layout alone. Every cell, fill and tap stays in its
 place, and V7 to M9 stay as released. The change is written at gate level
-in ``eco/drop_clear_gates.txt``. It decodes each counter's clear from the
-slave's state and address registers, with the register space, the slowest
-term, entering last, and makes for each counter a local reset, the core
-reset taken low also by the clear, from one NAND2 and one INVx2. The
-counter's reset pins and its clock gate's enable term move from the core
-reset's nets to the local reset. The write response takes the clear's
-decode into the SLVERR bit, and each revision bit is a NOR2 of the STATUS
-select with a value input, merged into its read-data bit by an XOR2, since
-the two are never 1 together. The value input on the group's tie-low net
-reads 1 and on the group's inverter of that net reads 0, so a later change
-sets a bit by moving one wire.
+in ``eco/drop_clear_gates.txt``. The state, the write flag and address bit
+2 are decoded beside their registers at the west edge, the register space
+and address bits 3 and 4 beside theirs further north, and the two halves
+meet in one NOR2 for each counter, which gives its clear high. Each counter gets a
+local reset from a NOR2 of the core reset's complement and its clear, and
+an inverter for its few pins of the other polarity. The counter's reset
+pins and its clock gate's enable term move from the core reset's nets to
+the local reset. The write response takes the clears into its SLVERR bit.
+Each revision bit takes the place of the inverter or buffers that drove its
+read-data pin, as a NAND2 (an XOR2 for bit 8) on a spare beside the
+register, and its value comes from a NAND2 of the STATUS select with a
+value input. The value input on the gate's tie-low net reads 0 and on the
+group's inverter of that net reads 1, so a later change sets a bit by
+moving one wire.
 
 The drop counters do not sit where their units do. Placement pulled each
 counter's flops beside the AXI4-Lite slave's read multiplexer, so they lie
-in the middle band at about (55, 85) to (61, 88), and the clears run about
-40 to 70 um from the slave's decode, not across the die. A load more than
-one stage from its driver gets a spare buffer. One stage is 56.2 um, the
-wire that the model of section 8.2 gives 60 ps with an x1 driver, and two
-clears got one buffer each. The clear paths are timed as ordinary paths
-from ``axi_clk`` to ``clk`` in one ``clk`` period less the crossing's 50 ps
-uncertainty and the clock gate's setup. Their figures at SS are below, from
-the flow's extraction (run r26).
+in the middle band at about (55, 85) to (61, 88), and the clears run 65 to
+70 um from the decode, not across the die. A load more than one stage from
+its driver gets a spare buffer. One stage is 56.2 um, the wire that the
+model of section 8.2 gives 60 ps with an x1 driver, and no load of this
+change needed one. The clear paths are timed as ordinary paths from
+``axi_clk`` to ``clk`` in one ``clk`` period less the crossing's 50 ps
+uncertainty and the capture's setup. Their worst paths at SS are below,
+from the flow's extraction (run r26).
 
-============ ================ ========= ========== ========== ===========
-Counter      clear route      repeaters arrival    required   setup slack
-============ ================ ========= ========== ========== ===========
-SEED_DROP    123 um           1         1,006.7 ps 1,147.9 ps +141.1 ps
-OWN_DROP     190 um           1         1,080.9 ps 1,140.9 ps +60.0 ps
-NBR_DROP     81 um            0         986.8 ps   1,147.0 ps +160.1 ps
-============ ================ ========= ========== ========== ===========
+============ ============ ========== ========== ===========
+Counter      clear route  arrival    required   setup slack
+============ ============ ========== ========== ===========
+SEED_DROP    83 um        1,037.1 ps 1,182.9 ps +145.7 ps
+OWN_DROP     116 um       1,036.4 ps 1,140.8 ps +104.5 ps
+NBR_DROP     99 um        963.1 ps   1,146.8 ps +183.8 ps
+============ ============ ========== ========== ===========
 
-The route is the wire from the decode to the clock gate's enable, local
-reset included, and the times count from the ``axi_clk`` edge with both
-trees' insertion. The write response and the revision bits stay inside
-``axi_clk`` and keep 441 ps and more of setup slack and 41 ps and more of
-hold slack at FF.
+The route is the wire of the clear and of the local reset, and the times
+count from the ``axi_clk`` edge with both trees' insertion. The write
+response and the revision bits stay inside ``axi_clk`` and keep 448 ps and
+more of setup slack at SS and 20 ps and more of hold slack at FF. The
+revision gates sit on the read-data paths from ``axi_rst_n``, which set
+the shift mode's worst setup, and cost it 12 ps (README, section 1).
 
 The routing stage holds every other net's wires as fixed special wires in a
 copy read from the DEF, so the router moves no neighbour and no clock net.
-The changes are counted below (run r26).
+The clock insertion delays moved by at most 0.24 ps and the sign-off's skew
+by 0.06 ps, from the coupling of the new wires. The changes are counted
+below (run r27).
 
 =============================== ==========
 Change                          Count
@@ -443,15 +453,15 @@ Change                          Count
 cells added                     0
 cells removed                   0
 cells resized or moved          0
-spare cells used                35
-new nets                        35
-existing nets routed again      32
+spare cells used                33
+new nets                        33
+existing nets routed again      35
 of them with the same pins      0
 =============================== ==========
 
-The 32 existing nets routed again are those whose pins changed: the tie
-nets of the used spares' groups, the nets of the anchors that the new gates
-tap, the data nets of ``s_axi_bresp[1]`` and ``s_axi_rdata[11:8]``, and the
-core reset's nets that lost the counters' pins. One of these, a buffered
-copy of the core reset, kept its driver and lost every load.
-
+The 35 existing nets routed again are those whose pins changed: the tie
+nets of the used spares' groups, the nets that the new gates tap, the data
+nets of ``s_axi_bresp[1]`` and ``s_axi_rdata[11:8]`` and the core reset's
+nets that lost the counters' pins. Six cells no longer serve: the three
+inverters and two hold buffers that the revision gates replace, and one
+buffered copy of the core reset whose loads all moved to the local resets.

@@ -192,7 +192,9 @@ database of the release, by scripted stages in the block's flow
    since a tie net may load spares of its own group alone. A used spare's
    inputs leave the tie net and its open output is connected.
 4. A load farther than one stage from its driver gets a chain of spare
-   buffers. One stage is 56.2 um of wire on M2 to M4 for an x1 driver,
+   buffers. An AOI21 with B on its tie net, or an OAI21 with A2 on it,
+   serves as a NAND2, and an AOI21 with A1 and A2 joined as a NOR2, where
+   the groups near the change run out of these. One stage is 56.2 um of wire on M2 to M4 for an x1 driver,
    which the wire model of the floorplan note (section 8.2) gives 60 ps.
 5. A spare flop is best avoided: a clear or enable decoded from existing
    registers meets the crossing's budget of one ``clk`` period. If one is
@@ -223,7 +225,9 @@ The used spares must meet the block's timing at both corners. A wire of
 that goes out to a group and back adds twice that. A hold miss on a new path
 is mended with a spare buffer or a longer route, never with a new cell.
 
-Release 1.3 used 35 of the 996 spare cells (run r26): 12 NAND2x1, 11
-NOR2x1, 3 INVx1, 3 INVx2, 2 BUFx2 as repeaters and 4 XOR2x2. 961 spare cells
-are left, and 73 of the 83 groups have no used cell. No spare flop, AOI21
-or OAI21 was used, so all 83 spare flops, AOI21 and OAI21 gates remain.
+Release 1.3 used 33 of the 996 spare cells, in 8 of the 83 groups (run
+r27): 9 NAND2x1, 12 NOR2x1, 4 INVx1, 2 INVx2, 1 XOR2x2, 4 AOI21x1 and 1
+OAI21x1, the AOI21 and OAI21 gates standing in for NAND2 and NOR2 gates
+with their third input left on the tie net. No buffer was needed as a
+repeater. 963 spare cells are left, among them all 83 spare flops and all
+83 buffers, and 75 groups are whole.

@@ -12,10 +12,11 @@ Layout runs
 Each run below was made with the flow of this repository, from the RTL as it
 stood at the time and with ``LANES`` at 2 (r01 also synthesized three
 lanes). Timing is at SS (0.63 V, 100 C) from the flow's own estimate or
-extraction, but for r06 to r25, whose figures are sign-off's. From r17 on
-the runs are of release 1.1, an ECO on the layout of release 1.0, and from
-r22 on of release 1.2 (r25 rebuilt release 1.1), whose spare cells are
-left out of the area column.
+extraction, but for r06 to r26, whose figures are sign-off's. From r17 on
+the runs are of release 1.1, an ECO on the layout of release 1.0, from r22
+on of release 1.2 (r25 rebuilt release 1.1), whose spare cells are left out
+of the area column, and from r26 on of release 1.3, a metal-only change on
+release 1.2's spares, whose used spares (2.9 um2) are also left out.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
@@ -49,6 +50,7 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r23_release``             sign-off       +55.25     0          +12.79      0          0       9,728
 ``r24_release_bars``        sign-off       +55.25     0          +12.79      0          0       9,728
 ``r25_release_1_1_kept``    sign-off       +55.25     0          +12.79      0          0       9,728
+``r26_metal_change``        sign-off       +53.80     0          +12.85      0          0       9,728
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from

@@ -27,6 +27,20 @@ mtf_refit_eco,setup_slack_ns,0.055252
 mtf_refit_eco,synth_cells,45686
 mtf_refit_eco,timed_endpoints,53808
 mtf_refit_eco,wire_length_um,435358
+mtf_refit_metal,bench_cycles,4004
+mtf_refit_metal,bench_refits_per_kcycle,500
+mtf_refit_metal,cell_area_um2,9838.51
+mtf_refit_metal,core_area_um2,27650.1
+mtf_refit_metal,die_area_um2,28383.4
+mtf_refit_metal,excepted_endpoints,0
+mtf_refit_metal,exceptions,2
+mtf_refit_metal,hold_slack_ns,0.012853
+mtf_refit_metal,period_ns,1
+mtf_refit_metal,power_mw,66.732
+mtf_refit_metal,setup_slack_ns,0.053798
+mtf_refit_metal,synth_cells,45710
+mtf_refit_metal,timed_endpoints,53808
+mtf_refit_metal,wire_length_um,436724
 mtf_refit_spare,bench_cycles,4004
 mtf_refit_spare,bench_refits_per_kcycle,500
 mtf_refit_spare,cell_area_um2,9838.51
