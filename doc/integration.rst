@@ -186,15 +186,20 @@ database of the release, by scripted stages in the block's flow
    pins that carry a function within a unit's cells, such as the core reset
    inside one counter.
 3. Each gate is mapped to a spare of its type, found by query on the cell
-   names (``spare_<group>_<cell>_<n>``), in the group nearest the gate's
-   loads, or the centre of its inputs and loads where its loads are other
-   new gates. Gates that share a value input on a tie net take one group,
-   since a tie net may load spares of its own group alone. A used spare's
-   inputs leave the tie net and its open output is connected.
+   names (``spare_<group>_<cell>_<n>``). Every gate first gets an ideal
+   point at the centre of its inputs' drivers and its loads, or of its
+   loads alone where it replaces a stage beside a register, or of its
+   inputs alone where a new long wire would load an existing net. The
+   gates then take the free spare nearest their point, in the order
+   written, so the gates on paths with the least slack come first. An
+   AOI21 with B on its tie net, or an OAI21 with A2 on it, serves as a
+   NAND2, and an AOI21 with A1 and A2 joined as a NOR2, where the groups
+   near the change run out of these. Gates that share a value input on a
+   tie net take one group, since a tie net may load spares of its own
+   group alone. A used spare's inputs leave the tie net, and its open
+   output is connected.
 4. A load farther than one stage from its driver gets a chain of spare
-   buffers. An AOI21 with B on its tie net, or an OAI21 with A2 on it,
-   serves as a NAND2, and an AOI21 with A1 and A2 joined as a NOR2, where
-   the groups near the change run out of these. One stage is 56.2 um of wire on M2 to M4 for an x1 driver,
+   buffers. One stage is 56.2 um of wire on M2 to M4 for an x1 driver,
    which the wire model of the floorplan note (section 8.2) gives 60 ps.
 5. A spare flop is best avoided: a clear or enable decoded from existing
    registers meets the crossing's budget of one ``clk`` period. If one is
