@@ -51,6 +51,7 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r24_release_bars``        sign-off       +55.25     0          +12.79      0          0       9,728
 ``r25_release_1_1_kept``    sign-off       +55.25     0          +12.79      0          0       9,728
 ``r26_metal_change``        sign-off       +53.80     0          +12.85      0          0       9,728
+``r27_release``             sign-off       +53.80     0          +12.85      0          0       9,728
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
