@@ -12,7 +12,7 @@ Layout runs
 Each run below was made with the flow of this repository, from the RTL as it
 stood at the time and with ``LANES`` at 2 (r01 also synthesized three
 lanes). Timing is at SS (0.63 V, 100 C) from the flow's own estimate or
-extraction, but for r06 to r26, whose figures are sign-off's. From r17 on
+extraction, but for r06 to r28, whose figures are sign-off's. From r17 on
 the runs are of release 1.1, an ECO on the layout of release 1.0, from r22
 on of release 1.2 (r25 rebuilt release 1.1), whose spare cells are left out
 of the area column, and from r26 on of release 1.3, a metal-only change on
@@ -52,6 +52,7 @@ Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Ove
 ``r25_release_1_1_kept``    sign-off       +55.25     0          +12.79      0          0       9,728
 ``r26_metal_change``        sign-off       +53.80     0          +12.85      0          0       9,728
 ``r27_release``             sign-off       +53.80     0          +12.85      0          0       9,728
+``r28_release_bars``        sign-off       +53.80     0          +12.85      0          0       9,728
 =========================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
