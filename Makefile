@@ -14,6 +14,10 @@ SIGNOFF      ?= signoff/mtf_refit.toml
 SIGNOFF_OUT   = build/signoff/$(basename $(notdir $(SIGNOFF)))
 PYTHON       ?= python3
 
+# The level that the flow builds, and its lane count
+LEVEL        ?= mtf_refit
+LANES        ?= 2
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -60,7 +64,7 @@ FLOW_SDC := constraints/$(TOP).flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 export TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
-export LIBS_SLOW LIBS_FAST DONT_USE THREADS RTL_FILES RTL_PARAMETERS FLOW_SDC
+export LIBS_SLOW LIBS_FAST DONT_USE THREADS RTL_FILES RTL_PARAMETERS FLOW_SDC LEVEL LANES
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -364,6 +368,51 @@ $(STAMPS)/9_2_metal_route.key: $(FLOW_DIR)/9_1_metal_patch.def FORCE
 $(FLOW_DIR)/9_2_metal_route.def: $(STAMPS)/9_2_metal_route.key
 	FLOW_CORNERS='slow fast' $(call layout_stage,flow/metal_route.tcl,$(LOGS)/9_2_metal_route.log)
 endif
+
+# ----------------------------------------------------------------------------
+# Three-lane derivative
+# ----------------------------------------------------------------------------
+# The derivative is release 1.3's function at three lanes, on a layout of
+# its own. Its sources are a copy of release 1.3's with the patches in
+# derivative/ applied, and its cases are written by the model at three
+# lanes. The flow is the block's own, run with the level's settings.
+THREE_DIR     := build/three_lane
+THREE_SRC     := $(THREE_DIR)/src
+THREE_FLOW    := $(THREE_DIR)/flow
+THREE_PATCHES ?= $(METAL_PATCHES) derivative/three_lane.patch derivative/three_lane_tests.patch
+THREE_FAULTS  := $(sort $(ECO_FAULTS) $(wildcard derivative/faults/*.patch))
+THREE_SIGNOFF := signoff/mtf_refit_3lane.toml
+THREE_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(THREE_SRC)/design.json"))["files"]))')
+
+# $(call three_make,TARGETS)
+three_make = $(MAKE) --no-print-directory FLOW_DIR=$(THREE_FLOW) RTL_FILES="$(THREE_RTL)" SIGNOFF=$(THREE_SIGNOFF) \
+	LEVEL=mtf_refit_3lane LANES=3 $(1)
+
+$(THREE_DIR)/keys/src.key: FORCE
+	$(call content_key,$(ECO_INPUTS) $(THREE_PATCHES) $(THREE_FAULTS) scripts/eco_design.py,$(THREE_SRC))
+
+# The patched design description lists the derivative's own files.
+$(THREE_SRC)/design.json: $(THREE_DIR)/keys/src.key
+	rm -rf $(THREE_SRC) && mkdir -p $(THREE_SRC)/faults
+	cp -r rtl model tb tests design.json $(THREE_SRC)/
+	for change in $(THREE_PATCHES); do patch -s -p1 -d $(THREE_SRC) < $$change || exit 1; done
+	cd $(THREE_SRC) && $(PYTHON) model/gen_cases.py --lanes 3 > $(abspath $(THREE_DIR))/cases.log
+	for fault in $(THREE_FAULTS); do \
+	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(THREE_SRC)/#' $$fault > $(THREE_SRC)/faults/$$(basename $$fault) || exit 1; done
+	$(PYTHON) scripts/eco_design.py --prefix $(THREE_SRC) $(THREE_SRC)/design.json > $@.new
+	mv $@.new $@
+
+.PHONY: three-lane-src three-lane-synth three-lane-place three-lane-final
+three-lane-src: $(THREE_SRC)/design.json
+
+three-lane-synth: three-lane-src
+	$(call three_make,$(THREE_FLOW)/1_synth/$(TOP).v)
+
+three-lane-place: three-lane-src
+	$(call three_make,$(THREE_FLOW)/3_place.def)
+
+three-lane-final: three-lane-src
+	$(call three_make,$(THREE_FLOW)/6_final.gds $(THREE_FLOW)/6_final.v)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL

@@ -2,7 +2,7 @@
 # mtf_refit.toml: sign-off configuration of release 1.0
 # ============================================================================
 
-include = ["signoff/mtf_refit.limits.toml", "signoff/mtf_refit.common.toml"]
+include = ["signoff/mtf_refit.limits.toml", "signoff/mtf_refit.common.toml", "signoff/mtf_refit.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # mtf_refit_eco.toml: sign-off configuration of release 1.1, the ECO
 # ============================================================================
 
-include = ["signoff/mtf_refit.limits.toml", "signoff/mtf_refit.common.toml"]
+include = ["signoff/mtf_refit.limits.toml", "signoff/mtf_refit.common.toml", "signoff/mtf_refit.power.toml"]
 
 # RTL, testbench, model and cases of release 1.1: the design's own with the
 # patches in eco/ applied, in a copy that make eco-src writes

@@ -2,7 +2,7 @@
 # mtf_refit_spare.toml: sign-off configuration of release 1.2, the spares
 # ============================================================================
 
-include = ["signoff/mtf_refit.limits.toml", "signoff/mtf_refit.common.toml"]
+include = ["signoff/mtf_refit.limits.toml", "signoff/mtf_refit.common.toml", "signoff/mtf_refit.power.toml"]
 
 # RTL, testbench, model and cases of release 1.1, which the spares leave as
 # they are: the design's own with the patches in eco/ applied, in a copy
