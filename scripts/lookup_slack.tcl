@@ -2,7 +2,7 @@
 # lookup_slack.tcl: lookup and step loop slack at one corner
 # ============================================================================
 
-foreach variable {LOOKUP_CORNER LOOKUP_OUT LOOKUP_SIGNOFF TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST MACRO_LIBS} {
+foreach variable {LOOKUP_CORNER LOOKUP_OUT LOOKUP_SIGNOFF LANES TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST MACRO_LIBS} {
     if {![info exists ::env($variable)]} {
         error "$variable is not set"
     }
@@ -54,6 +54,26 @@ if {$def_file ne ""} {
     read_db $db_file
 }
 
+# Lanes: the level's count, held against the lane instances of the layout
+if {![string is integer -strict $::env(LANES)] || $::env(LANES) < 1} {
+    error "LANES is a lane count, not $::env(LANES)"
+}
+set lanes {}
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+    lappend lanes $lane
+}
+set layout_lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^gen_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane] && $lane ni $layout_lanes} {
+        lappend layout_lanes $lane
+    }
+}
+set layout_lanes [lsort -integer $layout_lanes]
+if {$layout_lanes ne $lanes} {
+    puts "FAIL  the layout has lanes [join $layout_lanes {, }], and LANES = $::env(LANES) asks for [join $lanes {, }]"
+    exit 1
+}
+
 # The parasitics go in ahead of the constraints, as in sign-off, so that the
 # port budgets are taken from the annotated clock tree.
 read_spef $spef_file
@@ -92,6 +112,7 @@ proc bits {name first count} {
 }
 
 set registers [all_registers -cells -edge_triggered]
+
 proc lane_registers {lane} {
     set prefix "gen_lane\[$lane\].u_lane."
     set found {}
@@ -270,7 +291,7 @@ foreach bank $banks {
     measure - $name return $macro_cells [cells [list "$crossbar.$generate\[$index\].return_data*"]]
 }
 
-foreach lane {0 1} {
+foreach lane $lanes {
     set requests [cells [lane_request $lane]]
     foreach bank $banks {
         lassign $bank name generate index macro group group_index
@@ -303,7 +324,7 @@ foreach bank $seed_banks {
 # ----------------------------------------------------------------------------
 # The lane's own stages run from the state register round to it again, less
 # the four lookup stages above. The track register leaves the loop.
-foreach lane {0 1} {
+foreach lane $lanes {
     set prefix "gen_lane\[$lane\].u_lane"
     set own [lane_registers $lane]
     set gates {}
@@ -317,7 +338,7 @@ foreach lane {0 1} {
 }
 
 # The whole loop of a lane is its worst stage, lookup included.
-foreach lane {0 1} {
+foreach lane $lanes {
     set row [list $lane loop step]
     foreach slack_column {3 6} {
         set chosen {}
@@ -420,6 +441,7 @@ puts $channel "# date\t[clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S 
 foreach {key path} [list layout $layout_file spef $spef_file sdc $sdc_file] {
     puts $channel "# $key\t$path\t[file size $path]\t[clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S}]"
 }
+puts $channel "# lanes\t[join $lanes { }]"
 puts $channel "# libraries\t[join [lmap lib $libraries {file tail $lib}] { }]"
 puts $channel "# exceptions\t[llength $exceptions]\t[llength [lsearch -all -index 0 $exceptions reaches]] reaching"
 puts $channel "# disabled\t[llength $disabled]"
