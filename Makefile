@@ -499,9 +499,33 @@ model-check:
 function: metal-src
 	signoff run $(METAL_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
-.PHONY: lane-check
+# The lane check takes the level's own sources, at its lane count, or the
+# design's at both counts that the plan accepts. The extra return stage of
+# gain bank 4, planted in a copy, must fail it on that bank alone.
+LANE_CHECK_RTL   = $(patsubst %/,%,$(dir $(filter %/lookup_xbar.sv,$(RTL_FILES))))
+LANE_CHECK_LANES = $(if $(filter $(DESIGN_RTL),$(RTL_FILES)),2 3,$(LANES))
+LANE_CHECK_DIR   = $(abspath $(CHECK_DIR))/lane$(LEVEL_SUFFIX)
+
+# $(call lane_check,RTL,FOLDER)
+lane_check = RTL_DIR=$(abspath $(1)) LANES_LIST="$(LANE_CHECK_LANES)" BUILD_DIR=$(2) tests/run_lane_check.sh
+
+.PHONY: lane-check lane-check-bad
 lane-check:
-	BUILD_DIR=$(abspath $(CHECK_DIR))/lane tests/run_lane_check.sh
+	@test -n "$(LANE_CHECK_RTL)" || { echo "FAIL  RTL_FILES holds no lookup_xbar.sv"; exit 1; }
+	$(call lane_check,$(LANE_CHECK_RTL),$(LANE_CHECK_DIR))
+
+lane-check-bad:
+	@test -n "$(LANE_CHECK_RTL)" || { echo "FAIL  RTL_FILES holds no lookup_xbar.sv"; exit 1; }
+	rm -rf $(LANE_CHECK_DIR)/bad && mkdir -p $(LANE_CHECK_DIR)/bad && cp -r $(LANE_CHECK_RTL) $(LANE_CHECK_DIR)/bad/rtl
+	cd $(LANE_CHECK_DIR)/bad && patch -s -p1 < $(abspath tests/faults/farthest_bank_return_register.patch)
+	@if $(call lane_check,$(LANE_CHECK_DIR)/bad/rtl,$(LANE_CHECK_DIR)/bad) > $(LANE_CHECK_DIR)/bad/check.log 2>&1; then \
+	    echo "FAIL  the lane check passed the RTL with the late gain bank 4"; exit 1; fi
+	@grep '^lane check' $(LANE_CHECK_DIR)/bad/check.log
+	@for lanes in $(LANE_CHECK_LANES); do \
+	    grep -q "^lane check LANES=$$lanes: $$lanes lanes in the lookup table and $$lanes in the step table, lookups not of 4 cycles: gain4, steps not of 13 cycles: none$$" \
+	        $(LANE_CHECK_DIR)/bad/check.log || { echo "FAIL  the bad case failed for another reason at LANES=$$lanes"; exit 1; }; \
+	done
+	@echo "PASS  the lane check rejects the RTL with the late gain bank 4"
 
 # Four-state simulation: no control output is unknown after reset. The bad
 # case removes the phase counter's reset and must fail.

@@ -59,7 +59,29 @@ for lanes in $lanes_list; do
   if [ "$assertions" -gt 0 ]; then
     echo "lane check: $assertions assertion failures in the RTL (see $run_log)"
   fi
-  if [ $run_status -ne 0 ] || [ "$assertions" -gt 0 ] || ! grep -q '^LANE CHECK PASS$' "$run_log"; then
+
+  # Banks and steps off their cycle count, and the lanes in each table
+  summary=$(awk -v lanes="$lanes" '
+    /^Lookup cycles/ { table = "lookup"; wanted = 4; header = 1; next }
+    /^Step cycles/   { table = "step"; wanted = 13; header = 1; next }
+    header { for (i = 2; i <= NF; i++) name[i] = $i; header = 0; next }
+    table != "" && $1 ~ /^[0-9]+$/ {
+      rows[table]++
+      for (i = 2; i <= NF; i++)
+        if (name[i] != "candidates" && $i != wanted && index(" " off[table] " ", " " name[i] " ") == 0)
+          off[table] = off[table] " " name[i]
+      next
+    }
+    { table = "" }
+    END {
+      printf "lane check LANES=%s: %d lanes in the lookup table and %d in the step table,", lanes, rows["lookup"], rows["step"]
+      printf " lookups not of 4 cycles:%s,", off["lookup"] == "" ? " none" : off["lookup"]
+      printf " steps not of 13 cycles:%s\n", off["step"] == "" ? " none" : off["step"]
+      exit !(rows["lookup"] == lanes && rows["step"] == lanes)
+    }' "$run_log")
+  tables=$?
+  echo "$summary"
+  if [ $run_status -ne 0 ] || [ "$assertions" -gt 0 ] || [ $tables -ne 0 ] || ! grep -q '^LANE CHECK PASS$' "$run_log"; then
     echo "lane check: FAIL for LANES=$lanes (exit $run_status)"
     status=1
   fi
