@@ -4,23 +4,34 @@
 
 FLOW_DIR       ?= build/flow
 PYTHON         ?= python3
-OWN_CHECK_DIR  := build/checks
 CHECK_THREADS  ?= 4
 FINAL_NETLIST  := $(FLOW_DIR)/6_final.v
 PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
+
+# Results by product: the two-lane block's in build/checks, another level's
+# under its suffix (build/checks_3lane)
+LEVEL_SUFFIX   ?= $(patsubst $(TOP)%,%,$(LEVEL))
+OWN_CHECK_DIR  := build/checks$(LEVEL_SUFFIX)
+
+# $(call scan_ports,NETLIST): width of the netlist's scan_in port
+scan_ports = $(shell sed -n -E '/^ *input +\[[0-9]+:0\] +scan_in *;/{s/^ *input +\[([0-9]+):0\].*/\1/p;q;}' $(1) 2> /dev/null | \
+	awk '{ print $$1 + 1 }')
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_DIR     := $(OWN_CHECK_DIR)/scan
 SPARE_PREFIX := spare_
-SCAN_CHAINS  := 24
 BROKEN_CHAIN := 5
+
+# One chain for each scan input of the routed netlist
+SCAN_CHAINS   = $(call scan_ports,$(FINAL_NETLIST))
 
 # Cell models from the slow Liberty of both flavours, the clock gate model,
 # the chain table and the gate wrappers
 .PHONY: scan-chains
 scan-chains: $(FINAL_NETLIST)
+	@test -n "$(SCAN_CHAINS)" || { echo "FAIL  $(FINAL_NETLIST) has no scan_in port"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	yosys -q -p '$(foreach lib,$(LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v' \
 	    > $(SCAN_DIR)/models.log 2>&1 || { tail -5 $(SCAN_DIR)/models.log; exit 1; }
@@ -34,7 +45,7 @@ scan-chains: $(FINAL_NETLIST)
 define scan_build
 	rm -rf $(2)/obj && mkdir -p $(2)
 	timeout 1800 verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	    --x-assign unique --x-initial unique --top-module scan_shift_tb -Mdir $(2)/obj \
+	    --x-assign unique --x-initial unique --top-module scan_shift_tb -GSCAN_CHAINS=$(SCAN_CHAINS) -Mdir $(2)/obj \
 	    $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gate_cell.sv $(SCAN_DIR)/support.v $(MACRO_MODELS) \
 	    $(1) tests/scan_shift_tb.sv > $(2)/build.log 2>&1 || { tail -5 $(2)/build.log; exit 1; }
 endef

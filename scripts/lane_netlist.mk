@@ -6,12 +6,13 @@ FLOW_DIR       ?= build/flow
 PYTHON         ?= python3
 OWN_CHECK_DIR  ?= build/checks
 CHECK_THREADS  ?= 4
-SCAN_CHAINS    ?= 24
 FINAL_NETLIST  ?= $(FLOW_DIR)/6_final.v
 
+# The level's lane count, and its own sources, which the fault is planted in
 LANE_NETLIST_DIR   := $(OWN_CHECK_DIR)/lane_netlist
-LANE_NETLIST_LANES := 2
+LANE_NETLIST_LANES  = $(LANES)
 LANE_PROBES_FILE   := $(LANE_NETLIST_DIR)/lane_probes.svh
+LANE_RTL_DIR        = $(patsubst %/,%,$(dir $(filter %/lookup_xbar.sv,$(RTL_FILES))))
 LANE_FAULT         := tests/faults/farthest_bank_return_register.patch
 LANE_FAULT_DIR     := $(LANE_NETLIST_DIR)/bad
 LANE_FAULT_NETLIST := $(LANE_FAULT_DIR)/flow/1_synth/$(TOP).v
@@ -32,6 +33,7 @@ LANE_CLOCK_PROBES := return_coef return_gain return_own return_nbr
 # The names are written out, not searched for in the netlist, so a register
 # that is missing or renamed stops the simulator's build.
 $(LANE_PROBES_FILE): FORCE
+	@test "$(LANE_NETLIST_LANES)" -gt 0 2> /dev/null || { echo "FAIL  LANES gives no lane count ($(LANES))"; exit 1; }
 	@mkdir -p $(@D)
 	@for probe in $(LANE_PROBES); do \
 	    IFS=: read -r name bits kind <<< "$$probe"; \
@@ -71,8 +73,10 @@ endef
 # $(call lane_netlist_build,NETLIST,FOLDER)
 define lane_netlist_build
 	rm -rf $(2)/obj
+	@test -n "$(call scan_ports,$(1))" || { echo "FAIL  $(1) has no scan_in port"; exit 1; }
 	timeout 1800 verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	    --x-assign unique --x-initial unique --top-module lane_netlist_tb -GLANES=$(LANE_NETLIST_LANES) \
+	    --x-assign unique --x-initial unique --top-module lane_netlist_tb \
+	    -GLANES=$(LANE_NETLIST_LANES) -GSCAN_CHAINS=$(call scan_ports,$(1)) \
 	    +incdir+$(dir $(LANE_PROBES_FILE)) -Mdir $(2)/obj \
 	    $(2)/cells.v $(2)/clock_gate_cell.sv $(2)/support.v $(MACRO_MODELS) \
 	    $(1) tests/lane_netlist_tb.sv > $(2)/build.log 2>&1 || \
@@ -93,7 +97,7 @@ lane_netlist_report = sed -n '/^Lookup cycles/,/^LANE NETLIST CHECK/p' $(1)/lane
 # ----------------------------------------------------------------------------
 .PHONY: lane-check-netlist
 lane-check-netlist: $(FINAL_NETLIST) $(LANE_PROBES_FILE)
-	$(call lane_netlist_models,$(FINAL_NETLIST),$(LANE_NETLIST_DIR)/final,$(SCAN_CHAINS))
+	$(call lane_netlist_models,$(FINAL_NETLIST),$(LANE_NETLIST_DIR)/final,$(call scan_ports,$(FINAL_NETLIST)))
 	$(call lane_netlist_build,$(FINAL_NETLIST),$(LANE_NETLIST_DIR)/final)
 	$(call lane_netlist_run,$(LANE_NETLIST_DIR)/final) || { grep -m 10 '^ERROR' $(LANE_NETLIST_DIR)/final/lane.log; \
 	    $(call lane_netlist_report,$(LANE_NETLIST_DIR)/final) | grep . || tail -5 $(LANE_NETLIST_DIR)/final/lane.log; exit 1; }
@@ -107,10 +111,11 @@ lane-check-netlist: $(FINAL_NETLIST) $(LANE_PROBES_FILE)
 # own, must fail on the lookups of gain bank 4 and on nothing else.
 .PHONY: lane-check-netlist-bad
 lane-check-netlist-bad: $(LANE_PROBES_FILE)
-	rm -rf $(LANE_FAULT_DIR) && mkdir -p $(LANE_FAULT_DIR) && cp -r rtl $(LANE_FAULT_DIR)/
+	@test -n "$(LANE_RTL_DIR)" || { echo "FAIL  RTL_FILES holds no lookup_xbar.sv"; exit 1; }
+	rm -rf $(LANE_FAULT_DIR) && mkdir -p $(LANE_FAULT_DIR) && cp -r $(LANE_RTL_DIR) $(LANE_FAULT_DIR)/rtl
 	cd $(LANE_FAULT_DIR) && patch -s -p1 < $(abspath $(LANE_FAULT))
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(LANE_FAULT_DIR)/flow MACRO_LIB_DIR=$(LANE_FAULT_DIR)/macros \
-	    RTL_FILES="$(patsubst rtl/%,$(LANE_FAULT_DIR)/rtl/%,$(DESIGN_RTL))" THREADS=$(CHECK_THREADS) > $(LANE_FAULT_DIR)/synth.log 2>&1 || \
+	    RTL_FILES="$(patsubst $(LANE_RTL_DIR)/%,$(LANE_FAULT_DIR)/rtl/%,$(RTL_FILES))" THREADS=$(CHECK_THREADS) > $(LANE_FAULT_DIR)/synth.log 2>&1 || \
 	    { tail -5 $(LANE_FAULT_DIR)/synth.log; exit 1; }
 	$(call lane_netlist_models,$(LANE_FAULT_NETLIST),$(LANE_FAULT_DIR),0)
 	$(call lane_netlist_build,$(LANE_FAULT_NETLIST),$(LANE_FAULT_DIR))

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lane_netlist_tb #(
-  parameter int LANES = 2
+  parameter int LANES       = 2,
+  parameter int SCAN_CHAINS = 24
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -21,7 +22,6 @@ module lane_netlist_tb #(
   localparam int RESPONSE_LIMIT   = 200;
   localparam int LOOKUP_CYCLES    = 4;
   localparam int STEP_CYCLES      = 13;
-  localparam int SCAN_CHAINS      = 24;
 
   // ==========================================================================
   // Ports of the design

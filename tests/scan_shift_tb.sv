@@ -4,9 +4,10 @@
 
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int SCAN_CHAINS = 24
+);
 
-  localparam int SCAN_CHAINS  = 24;
   localparam int MAX_CYCLES   = 8192;
   localparam int CHECK_CYCLES = 256;
 
