@@ -469,9 +469,10 @@ foreach problem [lrange $problems 0 9] {
 # ----------------------------------------------------------------------------
 # Power feed points
 # ----------------------------------------------------------------------------
-# The sign-off settings of both releases feed each rail at the bump sites,
-# and each point must lie on a strap of its own net.
-set toml [file join $root signoff mtf_refit.common.toml]
+# The level's sign-off settings feed each rail at the bump sites over its
+# own die, and each point must lie on a strap of its own net.
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "mtf_refit"}]
+set toml [file join $root signoff $level.power.toml]
 set channel [open $toml]
 set text [read $channel]
 close $channel

@@ -39,8 +39,31 @@ foreach inst [dict get $groups $nearest] {
 puts "removed group spare_$nearest"
 dict unset groups $nearest
 
+# The other faults go into groups without a used spare, so that each one
+# breaks its own rule whatever change the layout already carries.
+proc in_use {insts} {
+    foreach inst $insts {
+        if {[string match TIELO* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set unused {}
+foreach number [lsort [dict keys $groups]] {
+    if {![in_use [dict get $groups $number]]} {
+        lappend unused $number
+    }
+}
+if {[llength $unused] < 6} {
+    error "only [llength $unused] groups without a used spare, and the faults need six"
+}
+
 # Three more faults in three other groups
-lassign [lsort [dict keys $groups]] first second third
+lassign $unused first second third
 set gate [lsearch -inline -glob [lmap inst [dict get $groups $first] {$inst getName}] *_nand2_1]
 set flop ""
 foreach inst [$block getInsts] {
@@ -60,7 +83,7 @@ set spare_flop [lsearch -inline -glob [lmap inst [dict get $groups $third] {$ins
 [[$block findInst $spare_flop] findITerm CLK] connect [[$flop findITerm CLK] getNet]
 puts "spare flop $spare_flop clocked by [[[$flop findITerm CLK] getNet] getName]"
 
-set fourth [lindex [lsort [dict keys $groups]] 3]
+set fourth [lindex $unused 3]
 set tie [$block findNet spare_${fourth}_tie_low]
 set load [[lindex [$block getInsts] 0] getName]
 foreach inst [$block getInsts] {
@@ -73,7 +96,7 @@ foreach inst [$block getInsts] {
 puts "tie net [$tie getName] loads [$load getName]/A"
 
 # A used spare whose input is on another group's tie net
-lassign [lrange [lsort [dict keys $groups]] 4 5] fifth sixth
+lassign [lrange $unused 4 5] fifth sixth
 set gate [$block findInst spare_${fifth}_nor2_2]
 set used_net [odb::dbNet_create $block spare_bad_used]
 [$gate findITerm Y] connect $used_net
