@@ -254,6 +254,15 @@ release-1.2: release-1.1 spare-final
 	$(call same_as_release,8_2_spare_route.def,$(RELEASE_1_2_HASHES),$(SPARE_FLOW),1.2)
 	$(call same_as_release,6_final.def,$(RELEASE_1_2_HASHES),$(SPARE_FLOW),1.2)
 
+# Release 1.3 rebuilt and proved equal to that release's metal-only routing
+# and final DEF
+RELEASE_1_3_HASHES := eco/release_1_3.sha256
+
+.PHONY: release-1.3
+release-1.3: release-1.2 metal-final
+	$(call same_as_release,9_2_metal_route.def,$(RELEASE_1_3_HASHES),$(METAL_FLOW),1.3)
+	$(call same_as_release,6_final.def,$(RELEASE_1_3_HASHES),$(METAL_FLOW),1.3)
+
 eco-model-check: eco-src
 	cd $(ECO_SRC) && $(PYTHON) model/check_model.py
 
@@ -618,13 +627,13 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Releases 1.0, 1.1 and 1.2 are built and proved equal to their releases,
-# then the metal-only change makes release 1.3, which sign-off and the own
-# checks judge. SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
+# Releases 1.0 to 1.3 are built and proved equal to their releases, the last
+# one made by the metal-only change, which sign-off and the own checks judge.
+# SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-1.2 signoff-1.1
-signoff: release-1.2 metal-final $(MACRO_LIBS)
+signoff: release-1.3 $(MACRO_LIBS)
 	signoff run $(METAL_SIGNOFF) --out build/signoff/$(basename $(notdir $(METAL_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call metal_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
 	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
