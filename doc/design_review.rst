@@ -341,10 +341,13 @@ listed below.
        a tie-low and no cell may be added, and synthesis folds a constant
        into the read multiplexer.
      - minor
-     - Each bit is a written NOR2 and XOR2 on spares with a value input on
-       its group's tie net or that group's inverter of it, and the spare
-       check admits a tie net that loads its own group's spares, used or
-       not.
+     - Each bit is a spare gate in place of the last stage that drove its
+       read-data register, a NAND2 for bits 9 to 11 and an XOR2 for bit 8.
+       Its other input is a NAND2 of the STATUS select and a value input,
+       inverted once more for bit 8. The value input is its group's tie net
+       for bits 9 to 11 (0) and that group's inverter of it for bit 8 (1).
+       The spare check admits a tie net that loads its own group's spares,
+       used or not.
      - own spare check and its bad input (run r26)
    * - DR-35
      - A spare flop hung on the nearest leaf can land on a clock gate's
@@ -361,6 +364,44 @@ listed below.
      - The rule holds for table words, and a drop counter reads 0 plus the
        increments since the clear.
      - bench, run ``tables``, writes with data to each drop counter
+   * - DR-37
+     - The lookup slack table timed lanes 0 and 1 alone, in its timing
+       script and in its table writer. On the three-lane layout the 31 rows
+       a corner of lane 2, which may be the farthest lane, were never
+       timed, and the table still passed.
+     - serious
+     - The timing script takes the level's lane count and stops when the
+       layout's lanes differ from it. The table writer refuses results
+       without the 31 rows a corner of every lane. The derivative's table
+       is a document of its own.
+     - ``make lookup-slack`` and ``make lookup-slack-bad`` on both
+       products in ``make signoff``, whose bad inputs are a lane count
+       above the layout's and results without the last lane's rows
+   * - DR-38
+     - The workload gave 13 to 22 seeds a crossing. At three lanes, with 18
+       or 19 entry slots, it would fill about 17.2 of them, so the bench
+       would show about 687 refits per kcycle, the case generator's floor
+       of 500 would accept it, and the power figures would come from an
+       under-filled workload.
+     - serious
+     - Every workload crossing of the derivative stores at least 19
+       station 4 seeds. The generator's floor is 250 refits per kcycle for
+       each lane, and the derivative's locked goal is 750.
+     - ``make three-lane-src``, whose cases are held to the floor, and the
+       derivative's bench workload in ``make signoff``, which must give 750
+       refits per kcycle with no empty entry slot
+   * - DR-39
+     - The routed-netlist lane check was fixed at two lanes, in its probes
+       and its testbench build, and stopped on the derivative's netlist,
+       whose STATUS[7:4] reads 3. A constant of three would break the
+       check of the two-lane releases.
+     - medium
+     - The probes and the testbench build take the level's lane count, and
+       the late gain bank 4 is planted in the level's own sources. The RTL
+       lane check takes the level's sources and lane count too.
+     - ``make lane-check-netlist`` and ``make lane-check-netlist-bad`` on
+       both products in ``make signoff``, and ``make lane-check`` and
+       ``make lane-check-bad`` on the derivative's sources
 
 3. Checked and held
 ===================
