@@ -74,7 +74,7 @@ export LIBS_SLOW LIBS_FAST DONT_USE THREADS RTL_FILES RTL_PARAMETERS FLOW_SDC LE
 # when these differ, so its time stamp moves with the content alone.
 STAMPS := $(FLOW_DIR)/keys
 LOGS   := $(FLOW_DIR)/logs
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard flow/levels/$(LEVEL).tcl) $(SDC_FILES)
 
 # $(call content_key,FILES,WORDS)
 define content_key
@@ -140,7 +140,7 @@ endef
 $(eval $(call layout_rule,2_1_floorplan,flow/floorplan.tcl,$(NETLIST) doc/xchg_pin_order.txt,slow))
 $(eval $(call layout_rule,2_2_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_1_floorplan.odb,slow))
 $(eval $(call layout_rule,2_3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_pdn.odb,slow))
-$(eval $(call layout_rule,3_place,flow/place.tcl flow/scan_stitch.tcl,$(FLOW_DIR)/2_3_scan_swap.odb,slow))
+$(eval $(call layout_rule,3_place,flow/place.tcl flow/scan_stitch.tcl flow/spare_groups.tcl,$(FLOW_DIR)/2_3_scan_swap.odb,slow))
 $(eval $(call layout_rule,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb,slow fast))
 $(eval $(call layout_rule,5_route,flow/route.tcl,$(FLOW_DIR)/4_cts.odb,slow fast))
 $(eval $(call layout_rule,6_final,$(FINAL_SCRIPT),$(FINAL_INPUT),slow fast))
@@ -306,7 +306,7 @@ spare-checks: spare-final
 	$(call spare_make,spare-check spare-check-bad)
 else
 export SPARE_BASE
-$(eval $(call layout_rule,8_2_spare_route,flow/spare.tcl scripts/rerouted_nets.py,$(SPARE_BASE:.odb=.def),slow fast))
+$(eval $(call layout_rule,8_2_spare_route,flow/spare.tcl flow/spare_groups.tcl scripts/rerouted_nets.py,$(SPARE_BASE:.odb=.def),slow fast))
 endif
 
 # ----------------------------------------------------------------------------
@@ -395,7 +395,8 @@ THREE_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 
 # $(call three_make,TARGETS)
 three_make = $(MAKE) --no-print-directory FLOW_DIR=$(THREE_FLOW) RTL_FILES="$(THREE_RTL)" SIGNOFF=$(THREE_SIGNOFF) \
-	LEVEL=mtf_refit_3lane LANES=3 $(1)
+	LEVEL=mtf_refit_3lane LANES=3 HANDOFF=$(THREE_DIR)/handoff PICTURE_DOC=doc/images/layout_3lane.png \
+	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
 
 $(THREE_DIR)/keys/src.key: FORCE
 	$(call content_key,$(ECO_INPUTS) $(THREE_PATCHES) $(THREE_FAULTS) scripts/eco_design.py,$(THREE_SRC))
@@ -422,6 +423,39 @@ three-lane-place: three-lane-src
 
 three-lane-final: three-lane-src
 	$(call three_make,$(THREE_FLOW)/6_final.gds $(THREE_FLOW)/6_final.v)
+
+# Feed points at the bump sites over the derivative's die, from its power
+# grid. The configuration's copy is rewritten only by this target.
+THREE_POWER := signoff/mtf_refit_3lane.power.toml
+
+.PHONY: three-lane-bumps
+three-lane-bumps: three-lane-src
+	$(call three_make,$(THREE_FLOW)/2_2_pdn.def)
+	{ printf '%s\n' '# ============================================================================' \
+	      '# mtf_refit_3lane.power.toml: bump feed points of the derivative'"'"'s die' \
+	      '# ============================================================================' '' \
+	      '# Written by make three-lane-bumps (scripts/bump_sources.tcl with' \
+	      '# BUMP_PITCH=40) from the power grid of the derivative'"'"'s flow: a 40 um' \
+	      '# lattice with VDD and VSS in a checkerboard, three points across each' \
+	      '# bump'"'"'s footprint on the M9 strap of its net.' '[power]'; \
+	  BUMP_DEF=$(THREE_FLOW)/2_2_pdn.def BUMP_PITCH=40 LEVEL=mtf_refit_3lane \
+	      $(OPENROAD) scripts/bump_sources.tcl 2>&1 | grep -v '^\[INFO\|^generated-by\|^wrote'; } > $(THREE_POWER).new
+	grep -q '^sources.VSS' $(THREE_POWER).new
+	mv $(THREE_POWER).new $(THREE_POWER)
+
+# Sign-off of the derivative's layout, then the project's own checks on it
+.PHONY: signoff-3lane
+signoff-3lane: three-lane-final $(MACRO_LIBS)
+	signoff run $(THREE_SIGNOFF) --out build/signoff/$(basename $(notdir $(THREE_SIGNOFF))) $(SIGNOFF_FLAGS)
+	$(call three_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
+	    lane-check lane-check-bad lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+
+# The derivative's share of CI: lock, design and bench, and the flow through
+# placement with the placed netlist proved equal to the RTL
+.PHONY: three-lane-ci
+three-lane-ci: three-lane-src $(MACRO_LIBS)
+	signoff run $(THREE_SIGNOFF) --only lock,design,bench --out $(CHECK_DIR)/three_lane_ci
+	$(call three_make,place equivalence early check-floorplan)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL
@@ -564,16 +598,18 @@ reset-check-bad: $(RESET_DIR)/files.f
 
 # Everything that CI runs
 .PHONY: ci
-ci: tools-present model-check eco-model-check metal-model-check function lane-check reset-check reset-check-bad ci-layout
+ci: tools-present model-check eco-model-check metal-model-check function lane-check reset-check reset-check-bad ci-layout three-lane-ci
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+PICTURE_DOC ?= doc/images/layout.png
+
 .PHONY: picture
-picture: $(REPORTS)/layout.png doc/images/layout.png
+picture: $(REPORTS)/layout.png $(PICTURE_DOC)
 
 # The README's copy, reduced to 600 pixels and 64 colours
-doc/images/layout.png: $(REPORTS)/layout.png
+$(PICTURE_DOC): $(REPORTS)/layout.png
 	@mkdir -p $(@D)
 	convert $< -resize 600x -colors 64 -strip $@
 

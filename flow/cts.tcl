@@ -44,6 +44,7 @@ proc leaf_nets {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match $::spare(prefix)* [$inst getName]]} continue
         set clock [[$inst findITerm CLK] getNet]
         lassign [$inst getLocation] x y
         lappend leaves [list $clock $x $y]

@@ -10,7 +10,45 @@ read_stage 2_3_scan_swap
 buffer_ports -inputs -outputs
 
 # Global placement
-global_placement -timing_driven -density $place(density) -pad_left 1 -pad_right 1
+# Where the level gives a lane order, the lanes first take strips of the
+# middle band west of the pair unit, in that order from west to east, with
+# every other cell kept out of them. The strips are then taken away and the
+# placement goes on from there, so that each lane keeps its place while the
+# crossbar and the port units settle between them.
+set block [ord::get_db_block]
+if {[llength $place(lane_order)]} {
+    foreach region [$block getRegions] {
+        if {[$region getName] eq "pair_unit"} {
+            set band_box [lindex [$region getBoundaries] 0]
+        }
+    }
+    set core [$block getCoreArea]
+    set strip_width [expr {([$band_box xMin] - [$core xMin]) / [llength $place(lane_order)]}]
+    set strips {}
+    set position 0
+    foreach lane $place(lane_order) {
+        set region [odb::dbRegion_create $block lane_$lane]
+        $region setRegionType EXCLUSIVE
+        set x0 [expr {[$core xMin] + $position * $strip_width}]
+        odb::dbBox_create $region $x0 [$band_box yMin] [expr {$x0 + $strip_width}] [$band_box yMax]
+        set group [odb::dbGroup_create $region lane_$lane]
+        foreach inst [$block getInsts] {
+            if {[string match "gen_lane\\\[$lane\\\].*" [string map {\\ {}} [$inst getName]]]} {
+                $group addInst $inst
+            }
+        }
+        puts "Lane $lane: [llength [$group getInsts]] cells in strip [incr position]"
+        lappend strips $group $region
+    }
+    global_placement -timing_driven -density $place(density) -pad_left 1 -pad_right 1
+    foreach {group region} $strips {
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    global_placement -incremental -timing_driven -density $place(density) -pad_left 1 -pad_right 1
+} else {
+    global_placement -timing_driven -density $place(density) -pad_left 1 -pad_right 1
+}
 
 # Scan chains, then pins again beside the cells that they serve
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -22,7 +60,6 @@ place_pins -hor_layers $pins(horizontal_layer) -ver_layers $pins(vertical_layer)
 # wire between an exchange pin and its buffer. A Liberty view models such a
 # pin net as one capacitance, and misreads its delay, so each buffer moves
 # to its pin and the legaliser finds it the nearest free site.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set side_patterns [concat $pins(east) $pins(west)]
 foreach bterm [$block getBTerms] {
@@ -50,6 +87,16 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+
+# Spare groups
+# A level that has them from its first layout places them here, among the
+# legalized cells, so that every later stage keeps them in their places.
+if {$spare(at_placement)} {
+    set spare_routed 0
+    source [file join [file dirname [info script]] spare_groups.tcl]
+    report_groups [file join $flow_dir reports 3_place.spare_groups.rpt]
+}
+
 check_placement
 check_supplies
 

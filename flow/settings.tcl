@@ -66,6 +66,7 @@ set scan(flop_twin)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ----------------------------------------------------------------------------
 set place(density)             0.62
 set place(tap_distance)        25
+set place(lane_order)          {}       ;# lanes' strips from west to east, or free
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -78,3 +79,13 @@ set spare(flavour)             _ASAP7_75t_L
 set spare(reach)               30.4     ;# um from any logic cell to every cell of a group
 set spare(step)                11.0     ;# um, lattice step
 set spare(likely)              {gen_lane* u_lookup_xbar.* u_seed_sched.* u_axi_regs.* u_pair_unit.*}
+set spare(at_placement)        0        ;# 1: groups placed by the placement stage
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+# Another level's settings follow from its own file, which replaces the
+# values above that differ.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "mtf_refit"} {
+    source [file join [file dirname [info script]] levels $::env(LEVEL).tcl]
+}
