@@ -38,6 +38,17 @@ set_reset_inputs {rst_n axi_rst_n}
 link_design
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Revision cells
+# Each revision bit has a tie-high and a tie-low cell, and only one of them
+# drives the bit, so that a metal-only change can step the revision. Both
+# cells are kept, and so is the bit's net, which keeps its name and is not
+# folded into the read data. A design without the wrapper matches nothing.
+set revision_cells [get_cells -quiet */u_revision/*]
+if {[llength $revision_cells] > 0} {
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets -of_objects [get_pins */u_revision/revision*]]
+}
+
 # Build
 # Aimed at 90% of the period: at the full period the lanes' multiplier
 # stages missed by about 100 ps after placement.

@@ -46,13 +46,16 @@ comma := ,
 # Version lines for the run records
 tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1
 
-# Four-state simulation: $(call four_state_sim,FILE_LIST,TOP,LOG)
+# Four-state simulation: $(call four_state_sim,FILE_LIST,TOP,LOG). The
+# models of the tie cells, which the RTL may place, are written beside the
+# file list.
 SIM_TOOL := poppy
-four_state_sim = timeout 600 $(SIM_TOOL) sim -f $(1) --top $(2) > $(3) 2>&1
+four_state_sim = $(call tie_cell_models,$(dir $(1))tie_cells.sv) && \
+	timeout 600 $(SIM_TOOL) sim -f $(1) $(dir $(1))tie_cells.sv --top $(2) > $(3) 2>&1
 
 # The kit has simulation models for its RVT cells only, so the LVT clock
-# gate gets a behavioural model for the project's own simulations:
-# $(call clock_gate_model,FILE)
+# gate and tie cells get behavioural models for the project's own
+# simulations: $(call clock_gate_model,FILE), $(call tie_cell_models,FILE)
 define clock_gate_model
 	printf '%s\n' 'module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
 	    '  logic enable_latch;' \
@@ -60,6 +63,9 @@ define clock_gate_model
 	    '  assign GCLK = CLK && enable_latch;' \
 	    'endmodule' > $(1)
 endef
+
+tie_cell_models = printf '%s\n' "module TIEHIx1_ASAP7_75t_L (output logic H);" "  assign H = 1'b1;" "endmodule" \
+	"module TIELOx1_ASAP7_75t_L (output logic L);" "  assign L = 1'b0;" "endmodule" > $(1)
 
 # The tools that CI needs and no package provides
 .PHONY: tools-present
