@@ -31,31 +31,35 @@ layers = ["V7", "M8", "V8", "M9"]
 # Verification
 # ----------------------------------------------------------------------------
 # The faults of the earlier releases and the change's own, each planted in
-# the copy. Each names the run that catches it: sign-off's copies leave out
-# built files of over 1 MB, among them the cases of the tables, dense and
-# overflow runs, which then fail for want of their files.
+# the copy. Sign-off copies built files of over 1 MB only when a fault needs
+# them, so every bench fault lists the case files, and the tables, dense and
+# overflow runs find theirs. The reset check reads no case.
 
 # One more register on the farthest bank's return path must fail the bench:
 # the lookup assertion fires and the table read-back of that bank is late.
 [[fault]]
 patch = "build/metal/src/faults/farthest_bank_return_register.patch"
 fails = "bench:run/case=workload,cases=cases"
+needs = ["build/metal/src/tests/cases/*/*.hex"]
 
 # A core reset that clears the staging register loses the low half of a
 # table word written across it.
 [[fault]]
 patch = "build/metal/src/faults/staging_cleared_by_core_reset.patch"
 fails = "bench:run/case=reset_core,cases=cases"
+needs = ["build/metal/src/tests/cases/*/*.hex"]
 
 # A vertex counter that never increments leaves VERTICES at 0.
 [[fault]]
 patch = "build/metal/src/faults/vertices_counter_stopped.patch"
 fails = "bench:run/case=workload,cases=cases"
+needs = ["build/metal/src/tests/cases/*/*.hex"]
 
 # OWN_DROP's clear left unconnected keeps the counter through a clear write.
 [[fault]]
 patch = "build/metal/src/faults/drop_clear_unconnected.patch"
 fails = "bench:run/case=reset_both,cases=cases"
+needs = ["build/metal/src/tests/cases/*/*.hex"]
 
 # Without the phase counter's reset, control outputs stay unknown after reset.
 [[fault]]
