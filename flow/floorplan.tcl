@@ -9,6 +9,18 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_constraints
 
+# Revision cells
+# Each revision bit's tie-high and tie-low cells and the bit's net stay as
+# synthesis left them, the unused cell too, so that a metal-only change can
+# move the bit from one cell to the other. Repair would otherwise give the
+# bit's loads tie cells of their own.
+set revision_cells [get_cells -quiet $revision(cells)]
+if {[llength $revision_cells]} {
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets $revision(nets)]
+    puts "Revision: [llength $revision_cells] cells kept"
+}
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

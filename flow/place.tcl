@@ -94,6 +94,7 @@ optimize_mirroring
 if {$spare(at_placement)} {
     set spare_routed 0
     source [file join [file dirname [info script]] spare_groups.tcl]
+    file mkdir [file join $flow_dir reports]
     report_groups [file join $flow_dir reports 3_place.spare_groups.rpt]
 }
 

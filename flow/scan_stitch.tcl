@@ -148,7 +148,7 @@ dict for {domain members} $flops {
 
 # Tie cells left without loads
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -34,6 +34,10 @@ set pins(order_file)           doc/xchg_pin_order.txt
 set pins(horizontal_layer)     M4
 set pins(vertical_layer)       M5
 
+# Revision bits set by one metal connection each
+set revision(cells)            {u_axi_regs.u_revision.*}
+set revision(nets)             {u_axi_regs.revision*}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
