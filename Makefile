@@ -413,6 +413,7 @@ $(THREE_SRC)/design.json: $(THREE_DIR)/keys/src.key
 	mv $@.new $@
 
 .PHONY: three-lane-src three-lane-synth three-lane-place three-lane-final
+.PHONY: three-lane-model-check three-lane-function three-lane-reset-check
 three-lane-src: $(THREE_SRC)/design.json
 
 three-lane-synth: three-lane-src
@@ -423,6 +424,17 @@ three-lane-place: three-lane-src
 
 three-lane-final: three-lane-src
 	$(call three_make,$(THREE_FLOW)/6_final.gds $(THREE_FLOW)/6_final.v)
+
+three-lane-model-check: three-lane-src
+	cd $(THREE_SRC) && $(PYTHON) model/check_model.py
+
+three-lane-function: three-lane-src
+	signoff run $(THREE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/checks/three_lane_function
+
+# The four-state reset check on the copy as it stands, so that a fault
+# planted in it is kept
+three-lane-reset-check:
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(THREE_RTL)" CHECK_DIR=$(THREE_DIR)/checks
 
 # Feed points at the bump sites over the derivative's die, from its power
 # grid. The configuration's copy is rewritten only by this target.

@@ -19,3 +19,47 @@ gds   = "build/three_lane/flow/6_final.gds"
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
+# The faults of release 1.3 and the derivative's own, each planted in the
+# copy. Sign-off copies built files of over 1 MB only when a fault needs
+# them, so every bench fault lists the case files, and the tables, dense and
+# overflow runs find theirs. The reset check reads no case.
+
+# One more register on the farthest bank's return path must fail the bench:
+# the lookup assertion fires and the table read-back of that bank is late.
+[[fault]]
+patch = "build/three_lane/src/faults/farthest_bank_return_register.patch"
+fails = "bench:run/case=workload,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# A core reset that clears the staging register loses the low half of a
+# table word written across it.
+[[fault]]
+patch = "build/three_lane/src/faults/staging_cleared_by_core_reset.patch"
+fails = "bench:run/case=reset_core,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# A vertex counter that never increments leaves VERTICES at 0.
+[[fault]]
+patch = "build/three_lane/src/faults/vertices_counter_stopped.patch"
+fails = "bench:run/case=workload,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# OWN_DROP's clear left unconnected keeps the counter through a clear write.
+[[fault]]
+patch = "build/three_lane/src/faults/drop_clear_unconnected.patch"
+fails = "bench:run/case=reset_both,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# A table access that does not wait for lane 2's slot takes a bank in a
+# cycle in which lane 2 reads it, so that lane reads the accessed word and
+# its track is wrong. The AXI reset run accesses the tables in traffic.
+[[fault]]
+patch = "build/three_lane/src/faults/table_access_in_lane_slot.patch"
+fails = "bench:run/case=reset_axi,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# Without the phase counter's reset, control outputs stay unknown after reset.
+[[fault]]
+patch   = "build/three_lane/src/faults/phase_without_reset.patch"
+command = "make three-lane-reset-check"
+says    = "unknown control output"
