@@ -202,6 +202,18 @@ The revision in STATUS[11:8] is the block's layout revision: 0 in releases
 1.0 to 1.2 and 1 from release 1.3. Software may read it to tell whether the
 drop counters can be cleared by a write.
 
+The three-lane derivative (*mtf_refit specification*, section 17) has the
+same register map and the same function as release 1.3. The STATUS fields
+that differ are listed below.
+
+=========== ======= ==================================================
+Bits        Value   Meaning
+=========== ======= ==================================================
+[7:4]       3       LANES
+[11:8]      1       revision of the derivative's first layout, from
+                    which the drop counters are cleared by a write
+=========== ======= ==================================================
+
 3.3 Table access
 ----------------
 
@@ -233,9 +245,12 @@ The slave serves one access at a time, in the order of acceptance. It accepts
 a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, asserting
 ``s_axi_awready`` and ``s_axi_wready`` together. A table write takes effect in the macros within
 24 ``clk`` cycles after the ``axi_clk`` edge that accepts it, and a table read
-samples the macro within the same bound. When a read and a write can
-both be accepted in one ``axi_clk`` cycle, the write is accepted first, and
-the read waits until the write's response has been accepted. A read that
+samples the macro within the same bound. The bound holds at three lanes,
+where an access waits up to three cycles for a free slot of its bank and
+reaches the macro within 8 cycles (*mtf_refit specification*, section
+17.3). When a read and a write can both be accepted in one ``axi_clk``
+cycle, the write is accepted first, and the read waits until the write's
+response has been accepted. A read that
 follows a write to the same table word returns the written value. A read
 that follows a write to a drop counter returns 0 plus the increments since
 the clear (section 4.5), not the written data.

@@ -38,7 +38,7 @@ The parameters of the top level are listed below.
 =============== ======= ==================================================
 Parameter       Value   Meaning
 =============== ======= ==================================================
-``LANES``       2       refit lanes (2 or 3), see section 16
+``LANES``       2       refit lanes (2 or 3), see sections 16 and 17
 ``SCAN_CHAINS`` 24      scan chains, see section 11
 =============== ======= ==================================================
 
@@ -274,7 +274,8 @@ Lane *L* has an entry opportunity in cycle *E* when (*p*\(*E*) + *o*\(*L*)) mod 
 = 0, where *p* is the phase of section 7 and *o*\(*L*) the lane's offset. The
 seeds of a crossing are issued in rank order, one to each entry opportunity
 of any lane in the cycles *S* + 52 to *S* + 76, earliest first. With two lanes
-there are 12 or 13 opportunities in the window. Seeds that are left at the end
+there are 12 or 13 opportunities in the window, and with three 18 or 19
+(section 17.2). Seeds that are left at the end
 of the window are dropped and counted in SEED_DROP.
 
 A seed enters a lane as the state below, in the lane's state register in
@@ -633,3 +634,88 @@ a report, a review or a failing test.
 The frozen netlist's standard cells (7,064 um2) and the macros (7,865 um2)
 fill 54.0% of a core of 196.938 x 140.400 um. The die is 199.098 x 142.560
 um, 28,383 um2, a ratio of 1.397 to 1.
+
+17. Three-lane derivative
+=========================
+
+``mtf_refit_3lane`` is the block with three refit lanes, for wedges whose
+occupancy needs more refits per crossing. Its RTL is release 1.3's with
+``LANES`` = 3 as the default of the top level, which keeps the name
+``mtf_refit``, its ports, clocks, modes and resets, and every latency of
+section 3.1. A step still takes exactly 13 cycles and a lookup exactly 4.
+The derivative has a layout of its own, and the two-lane block stays as
+released.
+
+17.1 Figures
+------------
+
+The figures that depend on the lane count are compared below. Response
+times count ``clk`` cycles from the ``axi_clk`` edge that accepts the
+access, with no core reset in between.
+
+=============================================== ============== ===============
+Item                                            Two lanes      Three lanes
+=============================================== ============== ===============
+lane offsets o(L)                               0, 2           0, 1, 2
+phases *p* with an entry opportunity            0, 2           0, 2, 3
+entry opportunities in a seed window            12 or 13       18 or 19
+refits per 1000 cycles, every opportunity taken 500            750
+tracks of one crossing, at most                 13             19
+idle slots of each table bank in four cycles    2              1
+wait of a table access for an idle slot         0 or 1 cycle   0 to 3 cycles
+response to a table high-half write             6 or 8 cycles  6 to 10 cycles
+response to a table read                        8 or 10 cycles 8 to 12 cycles
+STATUS[7:4]                                     2              3
+STATUS[11:8]                                    1              1 (first layout)
+=============================================== ============== ===============
+
+17.2 Seeds and tracks
+---------------------
+
+No lane has an entry opportunity in a cycle with *p* = 1. A seed window of 25
+cycles holds each phase six times and one more cycle of the phase of its
+first cycle, so it has 19 opportunities, or 18 when *p*\(*S* + 52) = 1. A
+crossing holds up to 32 seeds, so one with 19 seeds or more takes every
+opportunity, and SEED_DROP counts the rest (section 5.2). When every
+opportunity is taken, the lanes accept three seeds in every four cycles,
+which is 750 refits per 1000 cycles. Tracks still leave in distinct cycles,
+so the pair unit receives at most 19 tracks of a crossing, one a cycle.
+
+17.3 Table access
+-----------------
+
+The request register of lane *L* holds a lookup of step *s* in the cycles *t*
+with *p*\(*t*) = (*s* - *o*\(*L*)) mod 4. At three lanes the banks of step
+*s* (bank numbers *s* - 1 and *s* + 3) are therefore free for the slave only
+in the cycles with *p*\(*t*) = (*s* + 1) mod 4, one in four.
+
+Let edge *A* be the ``axi_clk`` edge that accepts a table read or a table
+high-half write, and count ``clk`` edges from it. The slave raises its
+request to the core at *A* + 2, and the core samples it at *A* + 3. The
+access is issued in the first cycle from *A* + 3 on in which its bank is
+free, *w* cycles later, and the bank-side request register takes it at the
+end of that cycle. The macro writes or reads the word at edge *A* + 5 +
+*w*. The core acknowledges a write at that edge and a read two edges later,
+and the slave raises its response at the next ``axi_clk`` edge.
+
+At three lanes *w* is at most 3, so the macro takes a write, or is read, by
+edge *A* + 8. That is well inside the 24-cycle bound of *mtf_refit
+interface*, section 4.1, which the derivative keeps. The testbench measures
+the write response in four classes of bank and phase, one for each *w*, as
+6, 8, 8 and 10 cycles.
+
+17.4 STATUS
+-----------
+
+STATUS[11:8] gives the derivative's own layout revision, which counts apart
+from the two-lane block's (*mtf_refit interface*, section 3.2). Each
+revision bit is built from a cell whose value one metal connection sets, so
+that a metal-only change of a later layout can step it.
+
+17.5 Verification
+-----------------
+
+The derivative's testbench is the two-lane block's, unchanged, and runs the
+cases that the reference model writes at three lanes. Its workload gives
+every crossing at least 19 stored station 4 seeds, so that every entry
+opportunity is taken, and it must measure 750 refits per 1000 cycles.
