@@ -13,8 +13,10 @@ PLACED_NETLIST ?= $(FLOW_DIR)/3_place.v
 LEVEL_SUFFIX   ?= $(patsubst $(TOP)%,%,$(LEVEL))
 OWN_CHECK_DIR  := build/checks$(LEVEL_SUFFIX)
 
-# $(call scan_ports,NETLIST): width of the netlist's scan_in port
-scan_ports = $(shell sed -n -E '/^ *input +\[[0-9]+:0\] +scan_in *;/{s/^ *input +\[([0-9]+):0\].*/\1/p;q;}' $(1) 2> /dev/null | \
+# $(call scan_ports,NETLIST): width of the netlist's scan_in port. The shell
+# reads it when the command runs, since make expands a whole recipe before
+# its first line makes the netlist.
+scan_ports = $$(sed -n -E '/^ *input +\[[0-9]+:0\] +scan_in *;/{s/^ *input +\[([0-9]+):0\].*/\1/p;q;}' $(1) 2> /dev/null | \
 	awk '{ print $$1 + 1 }')
 
 # ----------------------------------------------------------------------------
@@ -73,7 +75,7 @@ scan-check-bad: scan-chains
 	@if $(call scan_run,$(SCAN_DIR)/bad); then \
 	    echo "FAIL  the scan check passed a netlist with chain $(BROKEN_CHAIN) broken"; exit 1; fi
 	@grep -e 'FAIL' $(SCAN_DIR)/bad/shift.log
-	@grep -q 'SCAN CHECK FAIL: 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)/bad/shift.log && \
+	@grep -q "SCAN CHECK FAIL: 1 of $(SCAN_CHAINS) chains" $(SCAN_DIR)/bad/shift.log && \
 	    grep -q '^chain *$(BROKEN_CHAIN) .*FAIL' $(SCAN_DIR)/bad/shift.log || \
 	    { echo "FAIL  the bad case failed for another reason"; exit 1; }
 	@echo "PASS  the scan check rejects the netlist with chain $(BROKEN_CHAIN) broken"
