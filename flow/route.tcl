@@ -8,6 +8,31 @@ read_stage 4_cts 1
 set reports [file join $flow_dir reports]
 file mkdir $reports
 
+# Macro pin edges
+# Where the level asks for it, M5 is kept off a strip inside each macro
+# along its pin edge. A via that lands on an M4 pin from the M5 track just
+# inside the macro puts its M4 landing beside the macro's supply pins, which
+# breaks their spacing and line-end rules, though the router does not mark
+# it. The strip leaves the track just outside the pin edge free.
+if {$macros(pin_edge_keepout) > 0} {
+    set block [ord::get_db_block]
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set clear [ord::microns_to_dbu 0.030]
+    set depth [ord::microns_to_dbu $macros(pin_edge_keepout)]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set x0 [expr {[$box xMin] + $clear}]
+            set x1 [expr {[$box xMin] + $depth}]
+        } else {
+            set x0 [expr {[$box xMax] - $depth}]
+            set x1 [expr {[$box xMax] - $clear}]
+        }
+        odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+    }
+}
+
 # Global route
 # The lower layers lose a quarter of their tracks to pin access and the
 # grid's vias, M5 and M6 a sixth to the straps.

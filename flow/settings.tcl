@@ -19,6 +19,7 @@ set macros(orientations)       {R0 MY}
 set macros(pin_channel)        10.0     ;# um between the pin edges of a facing pair
 set macros(halo)               2.0      ;# um of keep-out round every macro
 set macros(pair_gap)           6.0      ;# um between the stub bank pairs
+set macros(pin_edge_keepout)   0        ;# um of M5 kept off inside the pin edge
 
 # Middle band, between the two macro rows
 set band(max_density)          0.70
