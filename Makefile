@@ -425,17 +425,6 @@ three-lane-place: three-lane-src
 three-lane-final: three-lane-src
 	$(call three_make,$(THREE_FLOW)/6_final.gds $(THREE_FLOW)/6_final.v)
 
-three-lane-model-check: three-lane-src
-	cd $(THREE_SRC) && $(PYTHON) model/check_model.py
-
-three-lane-function: three-lane-src
-	signoff run $(THREE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/checks/three_lane_function
-
-# The four-state reset check on the copy as it stands, so that a fault
-# planted in it is kept
-three-lane-reset-check:
-	$(MAKE) --no-print-directory reset-check RTL_FILES="$(THREE_RTL)" CHECK_DIR=$(THREE_DIR)/checks
-
 # Feed points at the bump sites over the derivative's die, from its power
 # grid. The configuration's copy is rewritten only by this target.
 THREE_POWER := signoff/mtf_refit_3lane.power.toml
@@ -468,6 +457,17 @@ signoff-3lane: three-lane-final $(MACRO_LIBS)
 three-lane-ci: three-lane-src $(MACRO_LIBS)
 	signoff run $(THREE_SIGNOFF) --only lock,design,bench --out $(CHECK_DIR)/three_lane_ci
 	$(call three_make,place equivalence early check-floorplan)
+
+three-lane-model-check: three-lane-src
+	cd $(THREE_SRC) && $(PYTHON) model/check_model.py
+
+three-lane-function: three-lane-src
+	signoff run $(THREE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/checks/three_lane_function
+
+# The four-state reset check on the copy as it stands, so that a fault
+# planted in it is kept
+three-lane-reset-check:
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(THREE_RTL)" CHECK_DIR=$(THREE_DIR)/checks
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL
