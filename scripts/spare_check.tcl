@@ -50,15 +50,31 @@ puts "[dict size $groups] spare groups, [llength $logic] logic cells"
 verdict [expr {[dict size $groups] > 0}] "the layout holds spare groups"
 
 # A whole group holds every cell of the plan, LVT, and nothing else.
+# A broken group is named with the cells that it has beyond the plan (+) or
+# lacks (-).
 set wanted [lsort [lmap cell $spare(cells) {string cat $cell $spare(flavour)}]]
 set broken {}
+set broken_text {}
 dict for {number insts} $groups {
     set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
-    if {$masters ne $wanted} {
-        lappend broken $spare(prefix)$number
+    if {$masters eq $wanted} continue
+    set counts [dict create]
+    foreach master $masters {
+        dict incr counts $master
     }
+    foreach master $wanted {
+        dict incr counts $master -1
+    }
+    set differences {}
+    dict for {master count} $counts {
+        if {$count != 0} {
+            lappend differences "[format %+d $count] [regsub {_ASAP7.*} $master {}]"
+        }
+    }
+    lappend broken $spare(prefix)$number
+    lappend broken_text "$spare(prefix)$number ([join $differences { }])"
 }
-verdict [expr {![llength $broken]}] "every group holds exactly the planned cells: [join $spare(cells) { }]" $broken
+verdict [expr {![llength $broken]}] "every group holds exactly the planned cells: [join $spare(cells) { }]" $broken_text
 
 # ----------------------------------------------------------------------------
 # Reach
@@ -77,7 +93,7 @@ dict for {number insts} $groups {
 set far {}
 set worst 0
 set distances {}
-foreach inst $logic {
+foreach inst [expr {[llength $boxes] ? $logic : {}}] {
     lassign [centre $inst] x y
     set best inf
     foreach box $boxes {
@@ -95,9 +111,13 @@ foreach inst $logic {
 }
 set distances [lsort -real $distances]
 set median [lindex $distances [expr {[llength $distances] / 2}]]
-verdict [expr {![llength $far] && [llength $boxes]}] [format \
-    "every logic cell lies within %.1f um of a whole group (worst %.1f um, median %.1f um, %d beyond)" \
-    $spare(reach) [microns $worst] [microns $median] [llength $far]] $far
+if {![llength $boxes]} {
+    verdict 0 "every logic cell lies within $spare(reach) um of a whole group, but no group is whole"
+} else {
+    verdict [expr {![llength $far]}] [format \
+        "every logic cell lies within %.1f um of a whole group (worst %.1f um, median %.1f um, %d beyond)" \
+        $spare(reach) [microns $worst] [microns $median] [llength $far]] $far
+}
 
 # ----------------------------------------------------------------------------
 # Connections
@@ -201,24 +221,26 @@ verdict [expr {![llength $unfed]}] "every input of a used spare is on its group'
 verdict [expr {![llength $shared]}] "every tie net loads spares of its own group alone" $shared
 verdict [expr {![llength $driven]}] "every used spare output is its net's only driver and has a load" $driven
 
-# The flops' clock, scan input and scan enable are tied, and their outputs
-# open, so no spare is on a clock net or in a scan chain.
+# The flops' clock, scan input and scan enable are tied by a tie cell of
+# their own group, and their outputs open, so no spare is on a clock net or
+# in a scan chain.
 set flops {}
 dict for {number insts} $groups {
     foreach inst $insts {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
+            lappend flops [list $inst $insts]
         }
     }
 }
-foreach inst $flops {
+foreach item $flops {
+    lassign $item inst insts
     if {$inst in $used} {
         lappend clocked "[$inst getName] is used"
         continue
     }
     foreach pin {CLK SI SE} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net eq "NULL" || ![string match "$spare(prefix)*" [$net getName]]} {
+        set driver [driver_of [[$inst findITerm $pin] getNet]]
+        if {$driver eq "" || $driver eq "port" || [[$driver getMaster] getName] ne $tie_master || $driver ni $insts} {
             lappend clocked "[$inst getName]/$pin"
         }
     }
