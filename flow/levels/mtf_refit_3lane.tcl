@@ -11,6 +11,7 @@ set place(lane_order)          {0 1 2}
 # Spare cells
 # ----------------------------------------------------------------------------
 set spare(at_placement)        1
+set spare(step)                10.0     ;# um, keeps the spares over 1% of the cell area
 
 # ----------------------------------------------------------------------------
 # Routing
