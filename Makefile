@@ -676,7 +676,8 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # Sign-off
 # ----------------------------------------------------------------------------
 # Releases 1.0 to 1.3 are built and proved equal to their releases, the last
-# one made by the metal-only change, which sign-off and the own checks judge.
+# one made by the metal-only change, which sign-off and the own checks judge,
+# and then the three-lane derivative is built and judged the same way.
 # SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -685,6 +686,7 @@ signoff: release-1.3 $(MACRO_LIBS)
 	signoff run $(METAL_SIGNOFF) --out build/signoff/$(basename $(notdir $(METAL_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call metal_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
 	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+	$(MAKE) --no-print-directory signoff-3lane SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # Sign-off of release 1.2 as it was released
 signoff-1.2: release-1.1 spare-final $(MACRO_LIBS)
