@@ -163,7 +163,7 @@ spare-check-bad: $(FLOW_DIR)/6_final.def
 	@if $(call spare_run,$(SPARE_CHECK_DIR)/bad/bad.def,$(SPARE_CHECK_DIR)/bad/spare.rpt); then \
 	    echo "FAIL  the spare check passed a layout with broken spares"; exit 1; fi
 	@grep '^FAIL' $(SPARE_CHECK_DIR)/bad/spare.rpt | cut -c1-160
-	@for rule in 'lies within' 'input of an unused spare is on' 'input of a used spare is on' 'loads spares' 'only driver' 'on a clock net'; do \
+	@for rule in 'lies within .* [1-9][0-9]* beyond' 'input of an unused spare is on' 'input of a used spare is on' 'loads spares' 'only driver' 'on a clock net'; do \
 	    grep -q "^FAIL .*$$rule" $(SPARE_CHECK_DIR)/bad/spare.rpt || \
 	        { echo "FAIL  the bad case did not fail on: $$rule"; exit 1; }; \
 	done
