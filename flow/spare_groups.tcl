@@ -404,6 +404,19 @@ foreach group $groups {
 }
 global_connect
 
+# Groups placed before the clock tree and routing are kept from the later
+# repairs, which would give each tied pin a tie cell of its own.
+if {!$spare_routed} {
+    foreach group $groups {
+        foreach inst [lindex $group 2] {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
+}
+
 # The legalizer runs with every other cell locked, to confirm the sites.
 set held {}
 foreach inst [$block getInsts] {
