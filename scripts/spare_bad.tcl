@@ -2,11 +2,11 @@
 # spare_bad.tcl: a routed DEF with broken spares, for the spare check
 # ============================================================================
 
-# Run by openroad on SPARE_DEF; writes SPARE_BAD_DEF with the group nearest
-# the core's north-west corner removed, one spare output driving a flop's
-# data pin, one spare input taken off its tie net, one spare flop on a
-# clock net, one tie net loading a logic cell and one used spare with an
-# input on another group's tie net.
+# Run by openroad on SPARE_DEF; writes SPARE_BAD_DEF with the groups round
+# the logic cell nearest the core's north-west corner removed, one spare
+# output driving a flop's data pin, one spare input taken off its tie net,
+# one spare flop on a clock net, one tie net loading a logic cell and one
+# used spare with an input on another group's tie net.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -22,22 +22,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Group nearest the north-west corner
-set nearest ""
+# Groups round the logic cell nearest the north-west corner
+# Every group with a cell within twice the reach of that logic cell is
+# removed, so that the cell lies beyond the reach of every group left,
+# however dense the lattice.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+set limit [ord::microns_to_dbu [expr {2 * $spare(reach)}]]
+set target ""
 set best inf
-dict for {number insts} $groups {
-    lassign [[lindex $insts 0] getLocation] x y
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+        || [string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
     set distance [expr {abs($x - [$core xMin]) + abs([$core yMax] - $y)}]
     if {$distance < $best} {
         set best $distance
-        set nearest $number
+        set target $inst
     }
 }
-foreach inst [dict get $groups $nearest] {
-    odb::dbInst_destroy $inst
+lassign [$target getLocation] target_x target_y
+set removed {}
+dict for {number insts} $groups {
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        if {abs($x - $target_x) + abs($y - $target_y) <= $limit} {
+            lappend removed $number
+            break
+        }
+    }
 }
-puts "removed group spare_$nearest"
-dict unset groups $nearest
+foreach number $removed {
+    foreach inst [dict get $groups $number] {
+        odb::dbInst_destroy $inst
+    }
+    dict unset groups $number
+}
+puts "removed groups [join [lmap number $removed {string cat spare_$number}] {, }] round [$target getName]"
 
 # The other faults go into groups without a used spare, so that each one
 # breaks its own rule whatever change the layout already carries.
