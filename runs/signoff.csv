@@ -15,18 +15,18 @@ mtf_refit,timed_endpoints,53744
 mtf_refit,wire_length_um,432144
 mtf_refit_3lane,bench_cycles,4004
 mtf_refit_3lane,bench_refits_per_kcycle,750
-mtf_refit_3lane,cell_area_um2,12028.3
+mtf_refit_3lane,cell_area_um2,11965.1
 mtf_refit_3lane,core_area_um2,30609.1
 mtf_refit_3lane,die_area_um2,31380.2
 mtf_refit_3lane,excepted_endpoints,0
 mtf_refit_3lane,exceptions,2
-mtf_refit_3lane,hold_slack_ns,0.008395
+mtf_refit_3lane,hold_slack_ns,0.011315
 mtf_refit_3lane,period_ns,1
-mtf_refit_3lane,power_mw,70.6078
-mtf_refit_3lane,setup_slack_ns,0.032994
+mtf_refit_3lane,power_mw,70.5039
+mtf_refit_3lane,setup_slack_ns,0.046568
 mtf_refit_3lane,synth_cells,56041
 mtf_refit_3lane,timed_endpoints,63772
-mtf_refit_3lane,wire_length_um,519901
+mtf_refit_3lane,wire_length_um,517614
 mtf_refit_eco,bench_cycles,4004
 mtf_refit_eco,bench_refits_per_kcycle,500
 mtf_refit_eco,cell_area_um2,9728.39
