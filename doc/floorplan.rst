@@ -465,3 +465,97 @@ nets of ``s_axi_bresp[1]`` and ``s_axi_rdata[11:8]`` and the core reset's
 nets that lost the counters' pins. Six cells no longer serve: the three
 inverters and two hold buffers that the revision gates replace, and one
 buffered copy of the core reset whose loads all moved to the local resets.
+
+9. Three-lane derivative
+========================
+
+The derivative ``mtf_refit_3lane`` is built by the same flow with the level
+settings of ``flow/levels/mtf_refit_3lane.tcl``. Its rows, regions, pins
+and supply follow the rules of sections 1 to 4 on its own outline, and only
+the items below differ.
+
+9.1 Outline and macros
+----------------------
+
+The floorplan stage sizes the core from the derivative's synthesis as it
+does for the block: 8,662.7 um2 of standard cells and 7,865.1 um2 of macros
+at 54% give 30,607 um2, and the 1.4 to 1 die with its 1.08 um margin is
+209.034 x 150.120 um (31,380 um2), with a core of 206.874 x 147.960 um
+(run r29). The macros stand as below.
+
+======================== ==================== ========= ========= ======
+Instance                 Macro                x         y         Orient
+======================== ==================== ========= ========= ======
+``u_coef_bank_1.u_ram``  fakeram_256x64       1.088     107.040   MY
+``u_coef_bank_2.u_ram``  fakeram_256x64       27.816    107.040   R0
+``u_coef_bank_3.u_ram``  fakeram_256x64       55.568    107.040   MY
+``u_coef_bank_4.u_ram``  fakeram_256x64       82.296    107.040   R0
+``u_gain_bank_1.u_ram``  fakeram_256x64       110.048   107.040   MY
+``u_gain_bank_2.u_ram``  fakeram_256x64       136.728   107.040   R0
+``u_gain_bank_3.u_ram``  fakeram_256x64       164.480   107.040   MY
+``u_gain_bank_4.u_ram``  fakeram_256x64       191.208   107.040   R0
+``u_stub_own_1.u_ram``   fakeregfile_128x64   1.096     1.104     MY
+``u_stub_nbr_1.u_ram``   fakeregfile_128x64   19.464    1.104     R0
+``u_stub_own_2.u_ram``   fakeregfile_128x64   33.832    1.104     MY
+``u_stub_nbr_2.u_ram``   fakeregfile_128x64   52.200    1.104     R0
+``u_stub_own_3.u_ram``   fakeregfile_128x64   66.520    1.104     MY
+``u_stub_nbr_3.u_ram``   fakeregfile_128x64   84.888    1.104     R0
+``u_stub_own_4.u_ram``   fakeregfile_128x64   99.256    1.104     MY
+``u_stub_nbr_4.u_ram``   fakeregfile_128x64   117.624   1.104     R0
+======================== ==================== ========= ========= ======
+
+The table row spreads its four pairs over the wider die, 11.02 um apart,
+and the stub row keeps its pairs 6 um apart from the west edge, so the
+stub banks stand where they stand on the block. The pair unit's exclusive
+region runs from x = 150.0 um to the core's east edge, between the macro
+rows' keep-outs (y = 36.7 to 105.0 um).
+
+9.2 Lanes
+---------
+
+The three lanes stand in strips of the middle band west of the pair unit,
+lane 0 in the west, each 49.6 um wide. Every bank feeds all three lanes,
+so the order of the strips does not change the return wiring, and index
+order was kept. The placement stage places each lane in an exclusive strip
+first, then removes the strips and places again from there, so the
+crossbar's multiplexers and the port units settle between the lanes while
+each lane keeps its strip (run r30). The lanes' return registers stand at
+x = 38, 64 and 101 um, at the band's middle height, and the farthest
+return, from gain bank 4 to lane 0, spans 175 um.
+
+9.3 Pins and supply
+-------------------
+
+The pins keep their edges and layers. The exchange pins keep the order of
+the pin-order file and its spacing, centred on the taller east edge, so
+they span y = 56.028 to 94.092 um, against 52.284 to 90.348 um on the
+block. A neighbour must therefore be of the same product (integration
+notes, section 9).
+
+The grid keeps the block's straps and pitches. The bump lattice starts
+10 um from the die's lower left corner as on the block, and the
+derivative's die holds the same 5 x 4 sites, 10 a rail. Their feed points
+are written from the derivative's grid by ``make three-lane-bumps``.
+
+On the derivative the route stage keeps M5 off a strip from 0.03 to 0.5 um
+inside each macro's pin edge, so that a via onto a macro pin comes from the
+M5 track just outside the macro. The first route of the derivative landed
+a via from the inner track onto a stub bank's write-mask pin, which broke
+the spacing to the macro's supply pin (run r30).
+
+9.4 Spare cells
+---------------
+
+The spare groups are those of section 8.1, placed by the placement stage
+after legalization, so every later stage keeps them in place. The cells
+grew by 23% and the core by 10% against the block, so the lattice step is
+10 um (section 8.3 has 11 um), which keeps the spares at 1.2% of the logic
+cell area: 108 groups (76 on the grid, 30 at dense centres and 2 for cells
+beyond reach), 1,296 cells and 143.3 um2. The reach is 30.4 um, as on the
+block.
+
+The revision bits of STATUS[11:8] are each driven by one of a tie-high
+and a tie-low cell (``u_axi_regs.u_revision.gen_bit[k].u_high`` and
+``u_low``). The flow keeps both cells and the bit's net as synthesized,
+so a metal-only change can step the revision by moving the bit's net from
+one cell's output to the other's, with no spare cell.

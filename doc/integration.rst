@@ -236,3 +236,23 @@ OAI21x1, the AOI21 and OAI21 gates standing in for NAND2 and NOR2 gates
 with their third input left on the tie net. No buffer was needed as a
 repeater. 963 spare cells are left, among them all 83 spare flops and all
 83 buffers, and 75 groups are whole.
+
+9. Three-lane derivative
+========================
+
+The derivative ``mtf_refit_3lane`` has the block's ports, clocks, resets,
+modes and pin edges, and refits three candidates every four cycles (750
+refits per 1000 cycles) for wedges whose occupancy needs them. Its die is
+209.034 x 150.120 um, against 199.098 x 142.560 um, and its hand-off views
+are built by ``make signoff-3lane`` under ``build/three_lane/handoff``.
+
+Its exchange pins keep the order and spacing of the pin-order file, centred
+on its taller east edge, so they lie 3.744 um higher than the block's. A
+processor therefore uses twelve blocks of one product and never mixes
+them, so that each ``xchg_out`` pin still lies one track from its
+neighbour's ``xchg_in`` pin.
+
+Its supply follows section 6 on its own die: the same 40 um lattice from
+the die's lower left corner, with 10 bumps a rail. The supply current is
+about 112 mA (70.9 mW at 0.63 V), about 11.2 mA a bump, and the worst
+static drop is 2.31% (run r31).

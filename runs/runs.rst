@@ -17,43 +17,49 @@ the runs are of release 1.1, an ECO on the layout of release 1.0, from r22
 on of release 1.2 (r25 rebuilt release 1.1), whose spare cells are left out
 of the area column, and from r26 on of release 1.3, a metal-only change on
 release 1.2's spares, whose used spares (2.9 um2) are also left out.
+From r29 on the runs are of the three-lane derivative, with ``LANES`` at
+3, whose spare cells are left out of the area column too; r31's timing is
+sign-off's.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
 corners, and area is the standard-cell area without the macros (7,865 um2).
 
-=========================== ============== ========== ========== =========== ========== ======= ===========
-Run                         Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC     Area (um2)
-=========================== ============== ========== ========== =========== ========== ======= ===========
-``r01_first_synthesis``     synthesis      n/a        n/a        n/a         n/a        n/a     6,907
-``r02_equivalence``         placement                                        n/a        n/a
-``r03_macro_pin_access``    detailed route -159                                         845
-``r04_routed_timing``       GDS            -41.9      -41.9      -42.6                  0
-``r05_pair_unit_region``    GDS            +34.4      0          +11.7       0          0
-``r06_signoff_timing``      GDS            +44.1      0          +12.0
-``r07_signoff_layout``      GDS            n/a        n/a        n/a                    0       9,669
-``r08_signoff_logic``       GDS            n/a        n/a        n/a         n/a        n/a     n/a
-``r09_signoff_whole``       sign-off       +44.1      0          +12.0       0          0       9,669
-``r10_clean_rebuild``       sign-off       +44.1      0          +12.0       0          0       9,669
-``r11_lock_and_lattice``    sign-off       +44.1      0          +12.0       0          0       9,669
-``r12_strap_pairs``         sign-off       +56.5      0          +12.1       0          0       9,667
-``r13_port_buffers``        sign-off       +55.4      0          +11.6       0          0       9,715
-``r14_clean_rebuild``       sign-off       +55.4      0          +11.6       0          0       9,715
-``r15_release``             sign-off       +55.4      0          +11.6       0          0       9,715
-``r16_release_bars``        sign-off       +55.4      0          +11.6       0          0       9,715
-``r17_eco_vertices``        sign-off items +55.25     0          +12.79
-``r18_eco_clean_run``       sign-off       +55.25     0          +12.79      0          0       9,728
-``r19_eco_recorded``        sign-off       +55.25     0          +12.79      0          0       9,728
-``r20_release``             sign-off       +55.25     0          +12.79      0          0       9,728
-``r21_release_bars``        sign-off       +55.25     0          +12.79      0          0       9,728
-``r22_spare_cells``         sign-off       +55.25     0          +12.79      0          0       9,728
-``r23_release``             sign-off       +55.25     0          +12.79      0          0       9,728
-``r24_release_bars``        sign-off       +55.25     0          +12.79      0          0       9,728
-``r25_release_1_1_kept``    sign-off       +55.25     0          +12.79      0          0       9,728
-``r26_metal_change``        sign-off       +53.80     0          +12.85      0          0       9,728
-``r27_release``             sign-off       +53.80     0          +12.85      0          0       9,728
-``r28_release_bars``        sign-off       +53.80     0          +12.85      0          0       9,728
-=========================== ============== ========== ========== =========== ========== ======= ===========
+============================== ============== ========== ========== =========== ========== ======= ===========
+Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   Overflow   DRC     Area (um2)
+============================== ============== ========== ========== =========== ========== ======= ===========
+``r01_first_synthesis``        synthesis      n/a        n/a        n/a         n/a        n/a     6,907
+``r02_equivalence``            placement                                        n/a        n/a
+``r03_macro_pin_access``       detailed route -159                                         845
+``r04_routed_timing``          GDS            -41.9      -41.9      -42.6                  0
+``r05_pair_unit_region``       GDS            +34.4      0          +11.7       0          0
+``r06_signoff_timing``         GDS            +44.1      0          +12.0
+``r07_signoff_layout``         GDS            n/a        n/a        n/a                    0       9,669
+``r08_signoff_logic``          GDS            n/a        n/a        n/a         n/a        n/a     n/a
+``r09_signoff_whole``          sign-off       +44.1      0          +12.0       0          0       9,669
+``r10_clean_rebuild``          sign-off       +44.1      0          +12.0       0          0       9,669
+``r11_lock_and_lattice``       sign-off       +44.1      0          +12.0       0          0       9,669
+``r12_strap_pairs``            sign-off       +56.5      0          +12.1       0          0       9,667
+``r13_port_buffers``           sign-off       +55.4      0          +11.6       0          0       9,715
+``r14_clean_rebuild``          sign-off       +55.4      0          +11.6       0          0       9,715
+``r15_release``                sign-off       +55.4      0          +11.6       0          0       9,715
+``r16_release_bars``           sign-off       +55.4      0          +11.6       0          0       9,715
+``r17_eco_vertices``           sign-off items +55.25     0          +12.79
+``r18_eco_clean_run``          sign-off       +55.25     0          +12.79      0          0       9,728
+``r19_eco_recorded``           sign-off       +55.25     0          +12.79      0          0       9,728
+``r20_release``                sign-off       +55.25     0          +12.79      0          0       9,728
+``r21_release_bars``           sign-off       +55.25     0          +12.79      0          0       9,728
+``r22_spare_cells``            sign-off       +55.25     0          +12.79      0          0       9,728
+``r23_release``                sign-off       +55.25     0          +12.79      0          0       9,728
+``r24_release_bars``           sign-off       +55.25     0          +12.79      0          0       9,728
+``r25_release_1_1_kept``       sign-off       +55.25     0          +12.79      0          0       9,728
+``r26_metal_change``           sign-off       +53.80     0          +12.85      0          0       9,728
+``r27_release``                sign-off       +53.80     0          +12.85      0          0       9,728
+``r28_release_bars``           sign-off       +53.80     0          +12.85      0          0       9,728
+``r29_three_lane_synthesis``   synthesis      n/a        n/a        n/a         n/a        n/a     8,663
+``r30_three_lane_placement``   GDS            +39.5      0          +11.8       0          0       11,801
+``r31_three_lane_signoff``     sign-off       +46.57     0          +11.32      0          0       11,822
+============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
 ``axi_rst_n`` into ``u_lookup_xbar.axi_reset_sample``, which the RTL has
