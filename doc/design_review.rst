@@ -376,7 +376,8 @@ listed below.
        is a document of its own.
      - ``make lookup-slack`` and ``make lookup-slack-bad`` on both
        products in ``make signoff``, whose bad inputs are a lane count
-       above the layout's and results without the last lane's rows
+       above the layout's and results without the last lane's rows (runs
+       r31 and r32)
    * - DR-38
      - The workload gave 13 to 22 seeds a crossing. At three lanes, with 18
        or 19 entry slots, it would fill about 17.2 of them, so the bench
@@ -389,7 +390,7 @@ listed below.
        each lane, and the derivative's locked goal is 750.
      - ``make three-lane-src``, whose cases are held to the floor, and the
        derivative's bench workload in ``make signoff``, which must give 750
-       refits per kcycle with no empty entry slot
+       refits per kcycle with no empty entry slot (runs r31 and r32)
    * - DR-39
      - The routed-netlist lane check was fixed at two lanes, in its probes
        and its testbench build, and stopped on the derivative's netlist,
@@ -401,7 +402,8 @@ listed below.
        lane check takes the level's sources and lane count too.
      - ``make lane-check-netlist`` and ``make lane-check-netlist-bad`` on
        both products in ``make signoff``, and ``make lane-check`` and
-       ``make lane-check-bad`` on the derivative's sources
+       ``make lane-check-bad`` on the derivative's sources (runs r31 and
+       r32)
 
 3. Checked and held
 ===================
