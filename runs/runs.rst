@@ -18,8 +18,8 @@ on of release 1.2 (r25 rebuilt release 1.1), whose spare cells are left out
 of the area column, and from r26 on of release 1.3, a metal-only change on
 release 1.2's spares, whose used spares (2.9 um2) are also left out.
 From r29 on the runs are of the three-lane derivative, with ``LANES`` at
-3, whose spare cells are left out of the area column too; r31's timing is
-sign-off's.
+3, whose spare cells are left out of the area column too; the timing of
+r31 and r32 is sign-off's, and r32 also rebuilt release 1.3 (+53.80 ps).
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
@@ -59,6 +59,7 @@ Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   
 ``r29_three_lane_synthesis``   synthesis      n/a        n/a        n/a         n/a        n/a     8,663
 ``r30_three_lane_placement``   GDS            +39.5      0          +11.8       0          0       11,801
 ``r31_three_lane_signoff``     sign-off       +46.57     0          +11.32      0          0       11,822
+``r32_clean_rebuild``          sign-off       +46.57     0          +11.32      0          0       11,822
 ============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
