@@ -79,3 +79,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_refits_per_kcycle"
 min = 750
+
+# Outline of the first pass: 1.4 to 1, 54% starting utilization (die 209.034 x 150.120 um)
+[[goal]]
+figure = "die_area_um2"
+max = 31381
