@@ -16,7 +16,9 @@ PYTHON       ?= python3
 
 # The level that the flow builds, and its lane count
 LEVEL        ?= mtf_refit
-LANES        ?= 2
+ifeq ($(origin LANES),undefined)
+LANES        := $(firstword $(shell sed -n 's/^set design(lanes) *\([0-9][0-9]*\).*/\1/p' $(wildcard flow/levels/$(LEVEL).tcl) flow/settings.tcl))
+endif
 
 include tools/tools.mk
 
@@ -395,7 +397,7 @@ THREE_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 
 # $(call three_make,TARGETS)
 three_make = $(MAKE) --no-print-directory FLOW_DIR=$(THREE_FLOW) RTL_FILES="$(THREE_RTL)" SIGNOFF=$(THREE_SIGNOFF) \
-	LEVEL=mtf_refit_3lane LANES=3 HANDOFF=$(THREE_DIR)/handoff PICTURE_DOC=doc/images/layout_3lane.png \
+	LEVEL=mtf_refit_3lane HANDOFF=$(THREE_DIR)/handoff PICTURE_DOC=doc/images/layout_3lane.png \
 	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
 
 $(THREE_DIR)/keys/src.key: FORCE
@@ -449,7 +451,7 @@ three-lane-bumps: three-lane-src
 signoff-3lane: three-lane-final $(MACRO_LIBS)
 	signoff run $(THREE_SIGNOFF) --out build/signoff/$(basename $(notdir $(THREE_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call three_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
-	    lane-check lane-check-bad lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
 
 # The derivative's share of CI: lock, design and bench, and the flow through
 # placement with the placed netlist proved equal to the RTL
@@ -554,33 +556,53 @@ model-check:
 function: metal-src
 	signoff run $(METAL_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
-# The lane check takes the level's own sources, at its lane count, or the
-# design's at both counts that the plan accepts. The extra return stage of
-# gain bank 4, planted in a copy, must fail it on that bank alone.
+# The lane check takes the level's own sources and its lane count from the
+# level's settings, and fails when the sources' lane instances or STATUS
+# lane field disagree with that count. The extra return stage of gain bank
+# 4, planted in a copy, must fail it on that bank alone.
 LANE_CHECK_RTL   = $(patsubst %/,%,$(dir $(filter %/lookup_xbar.sv,$(RTL_FILES))))
-LANE_CHECK_LANES = $(if $(filter $(DESIGN_RTL),$(RTL_FILES)),2 3,$(LANES))
 LANE_CHECK_DIR   = $(abspath $(CHECK_DIR))/lane$(LEVEL_SUFFIX)
 
-# $(call lane_check,RTL,FOLDER)
-lane_check = RTL_DIR=$(abspath $(1)) LANES_LIST="$(LANE_CHECK_LANES)" BUILD_DIR=$(2) tests/run_lane_check.sh
+# $(call lane_check,RTL,FOLDER,LANES)
+lane_check = RTL_DIR=$(abspath $(1)) LANES="$(3)" BUILD_DIR=$(2) tests/run_lane_check.sh
 
-.PHONY: lane-check lane-check-bad
+.PHONY: lane-check lane-check-bad lane-check-mismatch
 lane-check:
 	@test -n "$(LANE_CHECK_RTL)" || { echo "FAIL  RTL_FILES holds no lookup_xbar.sv"; exit 1; }
-	$(call lane_check,$(LANE_CHECK_RTL),$(LANE_CHECK_DIR))
+	$(call lane_check,$(LANE_CHECK_RTL),$(LANE_CHECK_DIR),$(LANES))
 
 lane-check-bad:
 	@test -n "$(LANE_CHECK_RTL)" || { echo "FAIL  RTL_FILES holds no lookup_xbar.sv"; exit 1; }
 	rm -rf $(LANE_CHECK_DIR)/bad && mkdir -p $(LANE_CHECK_DIR)/bad && cp -r $(LANE_CHECK_RTL) $(LANE_CHECK_DIR)/bad/rtl
 	cd $(LANE_CHECK_DIR)/bad && patch -s -p1 < $(abspath tests/faults/farthest_bank_return_register.patch)
-	@if $(call lane_check,$(LANE_CHECK_DIR)/bad/rtl,$(LANE_CHECK_DIR)/bad) > $(LANE_CHECK_DIR)/bad/check.log 2>&1; then \
+	@if $(call lane_check,$(LANE_CHECK_DIR)/bad/rtl,$(LANE_CHECK_DIR)/bad,$(LANES)) > $(LANE_CHECK_DIR)/bad/check.log 2>&1; then \
 	    echo "FAIL  the lane check passed the RTL with the late gain bank 4"; exit 1; fi
 	@grep '^lane check' $(LANE_CHECK_DIR)/bad/check.log
-	@for lanes in $(LANE_CHECK_LANES); do \
-	    grep -q "^lane check LANES=$$lanes: $$lanes lanes in the lookup table and $$lanes in the step table, lookups not of 4 cycles: gain4, steps not of 13 cycles: none$$" \
-	        $(LANE_CHECK_DIR)/bad/check.log || { echo "FAIL  the bad case failed for another reason at LANES=$$lanes"; exit 1; }; \
-	done
+	@grep -q "^lane check LANES=$(LANES): $(LANES) lanes in the lookup table and $(LANES) in the step table, lookups not of 4 cycles: gain4, steps not of 13 cycles: none$$" \
+	    $(LANE_CHECK_DIR)/bad/check.log || { echo "FAIL  the bad case failed for another reason"; exit 1; }
 	@echo "PASS  the lane check rejects the RTL with the late gain bank 4"
+
+# A lane count one above the level's disagrees with the sources' lane
+# instances and STATUS field, and a copy whose STATUS lane field reads one
+# less than its LANES disagrees in that field alone. Both must fail.
+LANE_MISMATCH_DIR = $(LANE_CHECK_DIR)/mismatch
+
+lane-check-mismatch:
+	@test -n "$(LANE_CHECK_RTL)" || { echo "FAIL  RTL_FILES holds no lookup_xbar.sv"; exit 1; }
+	rm -rf $(LANE_MISMATCH_DIR) && mkdir -p $(LANE_MISMATCH_DIR) && cp -r $(LANE_CHECK_RTL) $(LANE_MISMATCH_DIR)/rtl
+	@if $(call lane_check,$(LANE_CHECK_RTL),$(LANE_MISMATCH_DIR)/count,$$(( $(LANES) + 1 ))) > $(LANE_MISMATCH_DIR)/count.log 2>&1; then \
+	    echo "FAIL  the lane check passed LANES = $$(( $(LANES) + 1 )) on sources of $(LANES) lanes"; exit 1; fi
+	@grep -q "^lane check sources: $(LANES) lane instances, STATUS\[7:4\] = $(LANES), LANES = $$(( $(LANES) + 1 ))$$" $(LANE_MISMATCH_DIR)/count.log || \
+	    { echo "FAIL  the wrong lane count failed for another reason"; tail -3 $(LANE_MISMATCH_DIR)/count.log; exit 1; }
+	@grep '^lane check' $(LANE_MISMATCH_DIR)/count.log
+	sed -i 's/4.(LANES)/4'"'"'(LANES - 1)/' $(LANE_MISMATCH_DIR)/rtl/axi_regs.sv
+	@grep -q "4'(LANES - 1)" $(LANE_MISMATCH_DIR)/rtl/axi_regs.sv || { echo "FAIL  the STATUS lane field was not found in axi_regs.sv"; exit 1; }
+	@if $(call lane_check,$(LANE_MISMATCH_DIR)/rtl,$(LANE_MISMATCH_DIR)/status,$(LANES)) > $(LANE_MISMATCH_DIR)/status.log 2>&1; then \
+	    echo "FAIL  the lane check passed sources whose STATUS lane field reads $$(( $(LANES) - 1 ))"; exit 1; fi
+	@grep -q "^lane check sources: $(LANES) lane instances, STATUS\[7:4\] = $$(( $(LANES) - 1 )), LANES = $(LANES)$$" $(LANE_MISMATCH_DIR)/status.log || \
+	    { echo "FAIL  the wrong STATUS field failed for another reason"; tail -3 $(LANE_MISMATCH_DIR)/status.log; exit 1; }
+	@grep '^lane check' $(LANE_MISMATCH_DIR)/status.log
+	@echo "PASS  the lane check rejects a lane count or a STATUS lane field that disagrees with the sources"
 
 # Four-state simulation: no control output is unknown after reset. The bad
 # case removes the phase counter's reset and must fail.
@@ -610,7 +632,7 @@ reset-check-bad: $(RESET_DIR)/files.f
 
 # Everything that CI runs
 .PHONY: ci
-ci: tools-present model-check eco-model-check metal-model-check function lane-check reset-check reset-check-bad ci-layout three-lane-ci
+ci: tools-present model-check eco-model-check metal-model-check function lane-check lane-check-mismatch reset-check reset-check-bad ci-layout three-lane-ci
 
 # ----------------------------------------------------------------------------
 # Views
