@@ -52,10 +52,25 @@ needs = ["build/three_lane/src/tests/cases/*/*.hex"]
 
 # A table access that does not wait for lane 2's slot takes a bank in a
 # cycle in which lane 2 reads it, so that lane reads the accessed word and
-# its track is wrong. The AXI reset run accesses the tables in traffic.
+# its track is wrong. The live table run reads and writes every bank while
+# the lanes run at full rate, with no reset.
 [[fault]]
 patch = "build/three_lane/src/faults/table_access_in_lane_slot.patch"
-fails = "bench:run/case=reset_axi,cases=cases"
+fails = "bench:run/case=table_live,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# A table access answered one axi_clk cycle late misses the response time
+# of the specification, with no other change at the ports.
+[[fault]]
+patch = "build/three_lane/src/faults/response_one_cycle_late.patch"
+fails = "bench:run/case=tables,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# Lane 1 skipping every other entry opportunity leaves opportunities empty
+# while seeds of their crossing wait.
+[[fault]]
+patch = "build/three_lane/src/faults/entry_opportunity_skipped.patch"
+fails = "bench:run/case=workload,cases=cases"
 needs = ["build/three_lane/src/tests/cases/*/*.hex"]
 
 # Without the phase counter's reset, control outputs stay unknown after reset.

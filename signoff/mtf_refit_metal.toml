@@ -61,6 +61,20 @@ patch = "build/metal/src/faults/drop_clear_unconnected.patch"
 fails = "bench:run/case=reset_both,cases=cases"
 needs = ["build/metal/src/tests/cases/*/*.hex"]
 
+# A table access answered one axi_clk cycle late misses the response time
+# of the specification, with no other change at the ports.
+[[fault]]
+patch = "build/metal/src/faults/response_one_cycle_late.patch"
+fails = "bench:run/case=tables,cases=cases"
+needs = ["build/metal/src/tests/cases/*/*.hex"]
+
+# Lane 1 skipping every other entry opportunity leaves opportunities empty
+# while seeds of their crossing wait.
+[[fault]]
+patch = "build/metal/src/faults/entry_opportunity_skipped.patch"
+fails = "bench:run/case=workload,cases=cases"
+needs = ["build/metal/src/tests/cases/*/*.hex"]
+
 # Without the phase counter's reset, control outputs stay unknown after reset.
 [[fault]]
 patch   = "build/metal/src/faults/phase_without_reset.patch"
