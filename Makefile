@@ -322,6 +322,9 @@ METAL_DIR     := build/metal
 METAL_SRC     := $(METAL_DIR)/src
 METAL_FLOW    := $(METAL_DIR)/flow
 METAL_PATCHES ?= $(ECO_PATCHES) eco/drop_clear.patch eco/drop_clear_tests.patch
+# Later test changes of the two-lane block: response times, entry
+# opportunities and the table slot sweep
+METAL_TESTS   := eco/bench_timing_tests.patch
 METAL_RTL     := $(addprefix $(METAL_SRC)/,$(DESIGN_RTL))
 METAL_SIGNOFF := signoff/mtf_refit_metal.toml
 METAL_CHANGE  := eco/drop_clear_gates.txt
@@ -333,12 +336,12 @@ metal_make = $(MAKE) --no-print-directory FLOW_DIR=$(METAL_FLOW) RTL_FILES="$(ME
 
 ifeq ($(METAL_BASE),)
 $(METAL_DIR)/keys/src.key: FORCE
-	$(call content_key,$(ECO_INPUTS) $(METAL_PATCHES) $(ECO_FAULTS) scripts/eco_design.py,$(METAL_SRC))
+	$(call content_key,$(ECO_INPUTS) $(METAL_PATCHES) $(METAL_TESTS) $(ECO_FAULTS) scripts/eco_design.py,$(METAL_SRC))
 
 $(METAL_SRC)/design.json: $(METAL_DIR)/keys/src.key
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/faults
 	cp -r rtl model tb tests design.json $(METAL_SRC)/
-	for change in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$change || exit 1; done
+	for change in $(METAL_PATCHES) $(METAL_TESTS); do patch -s -p1 -d $(METAL_SRC) < $$change || exit 1; done
 	cd $(METAL_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(METAL_DIR))/cases.log
 	for fault in $(ECO_FAULTS); do \
 	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(METAL_SRC)/#' $$fault > $(METAL_SRC)/faults/$$(basename $$fault) || exit 1; done
@@ -390,14 +393,15 @@ endif
 THREE_DIR     := build/three_lane
 THREE_SRC     := $(THREE_DIR)/src
 THREE_FLOW    := $(THREE_DIR)/flow
-THREE_PATCHES ?= $(METAL_PATCHES) derivative/three_lane.patch derivative/three_lane_tests.patch
+THREE_PATCHES ?= $(METAL_PATCHES) derivative/three_lane.patch derivative/three_lane_tests.patch \
+	derivative/bench_timing_tests.patch
 THREE_FAULTS  := $(sort $(ECO_FAULTS) $(wildcard derivative/faults/*.patch))
 THREE_SIGNOFF := signoff/mtf_refit_3lane.toml
 THREE_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(THREE_SRC)/design.json"))["files"]))')
 
 # $(call three_make,TARGETS)
 three_make = $(MAKE) --no-print-directory FLOW_DIR=$(THREE_FLOW) RTL_FILES="$(THREE_RTL)" SIGNOFF=$(THREE_SIGNOFF) \
-	LEVEL=mtf_refit_3lane HANDOFF=$(THREE_DIR)/handoff PICTURE_DOC=doc/images/layout_3lane.png \
+	LEVEL=mtf_refit_3lane HANDOFF=$(THREE_DIR)/handoff HANDOFF_CHECK=$(THREE_DIR)/handoff_check PICTURE_DOC=doc/images/layout_3lane.png \
 	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
 
 $(THREE_DIR)/keys/src.key: FORCE
@@ -446,12 +450,26 @@ three-lane-bumps: three-lane-src
 	grep -q '^sources.VSS' $(THREE_POWER).new
 	mv $(THREE_POWER).new $(THREE_POWER)
 
+# Release 2.0 is the derivative's first layout, whose routed and final DEF
+# must equal the release's byte for byte.
+RELEASE_2_0_HASHES := derivative/release_2_0.sha256
+
+.PHONY: release-2.0
+release-2.0: three-lane-final
+	$(call same_as_release,5_route.def,$(RELEASE_2_0_HASHES),$(THREE_FLOW),2.0)
+	$(call same_as_release,6_final.def,$(RELEASE_2_0_HASHES),$(THREE_FLOW),2.0)
+
 # Sign-off of the derivative's layout, then the project's own checks on it
-.PHONY: signoff-3lane
-signoff-3lane: three-lane-final $(MACRO_LIBS)
+.PHONY: signoff-3lane handoff-3lane
+signoff-3lane: release-2.0 $(MACRO_LIBS)
 	signoff run $(THREE_SIGNOFF) --out build/signoff/$(basename $(notdir $(THREE_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call three_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
-	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad picture)
+	$(MAKE) --no-print-directory handoff-3lane
+
+# The derivative's hand-off views and their checks, from its sign-off run
+handoff-3lane: three-lane-final
+	$(call three_make,handoff handoff-check handoff-check-bad)
 
 # The derivative's share of CI: lock, design and bench, and the flow through
 # placement with the placed netlist proved equal to the RTL
