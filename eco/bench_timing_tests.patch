@@ -430,7 +430,7 @@
  ============================== ==============================================================
  
 +The runs ``+case=workload`` and ``+case=tables`` print the figures below at
-+two lanes.
++two lanes (sign-off of release 1.3 in run r35).
 +
 +=================================== ============================ ============================
 +Figure                              ``+case=workload``           ``+case=tables``
