@@ -725,7 +725,8 @@ SIGNOFF_FLAGS ?=
 signoff: release-1.3 $(MACRO_LIBS)
 	signoff run $(METAL_SIGNOFF) --out build/signoff/$(basename $(notdir $(METAL_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call metal_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
-	    lane-check-netlist lane-check-netlist-bad handoff handoff-check handoff-check-bad picture)
+	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad handoff handoff-check \
+	    handoff-check-bad picture)
 	$(MAKE) --no-print-directory signoff-3lane SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # Sign-off of release 1.2 as it was released
