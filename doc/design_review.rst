@@ -404,6 +404,64 @@ listed below.
        both products in ``make signoff``, and ``make lane-check`` and
        ``make lane-check-bad`` on the derivative's sources (runs r31 and
        r32)
+   * - DR-40
+     - The table response times at three lanes (a high-half write 6 to 10
+       cycles, a read 8 to 12) came from a monitor that was not kept, so no
+       run supported them, and a slave that answered one ``axi_clk`` cycle
+       late passed every bench run.
+     - medium
+     - The testbench times every AXI4-Lite transfer of every case at both
+       lane counts, holds table writes and reads to the product's range of
+       the specification and to the response that its bank's wait gives, and
+       every transfer to the interface's 24-cycle bound, and prints the
+       shortest and longest response of each kind.
+     - every bench run of both products, and the planted fault
+       ``response_one_cycle_late.patch``, which fails ``tables`` on both
+       (runs r34 and r35)
+   * - DR-41
+     - A table access in lane 2's slot changed a lane's lookup, and only
+       the two ``reset_axi`` runs caught it, although table access while
+       the lanes look up is ordinary operation.
+     - serious
+     - ``table_live`` ends with a sweep of table reads and writes, no reset
+       after the first, while every entry opportunity is taken: each bank
+       in both slot phases that the slave's edges reach, with every wait of
+       0 to 3 cycles. The lanes read the swept words before and after.
+     - ``table_live`` at both lane counts, and the planted fault
+       ``table_access_in_lane_slot.patch``, which now fails ``table_live``
+       (runs r34 and r35)
+   * - DR-42
+     - The bench did not count entry opportunities, so that none was empty
+       while a seed waited followed only from 750.0 refits per kcycle being
+       three lanes' ceiling.
+     - medium
+     - The testbench counts each crossing's entry opportunities, those
+       taken and the stored seeds from the ports, and fails an opportunity
+       left empty while a seed of its crossing waited, at both lane counts.
+     - every bench run with crossings, and the planted fault
+       ``entry_opportunity_skipped.patch``, which fails ``workload`` on both
+       products (runs r34 and r35)
+   * - DR-43
+     - The RTL lane check chose two or three lanes by whether its file list
+       was the design's own sources, so sources whose lane instances or
+       STATUS lane field disagreed with the level could pass.
+     - medium
+     - The check takes the level's lane count from its layout settings and
+       fails unless the top's lane instances and the STATUS lane field,
+       read over AXI4-Lite, equal it.
+     - ``make lane-check`` and ``make lane-check-mismatch`` (a lane count one
+       above the level's, and sources whose STATUS field reads one less) on
+       both products (runs r34 and r35)
+   * - DR-44
+     - One placement of the derivative routed to +54.6, +25.8 and +39.5 ps
+       of setup slack with changes only to the spare cells.
+     - low
+     - The worst paths are the lanes' multiplier stages, with the same
+       registers and clock arrivals, and differ in the cells that the timing
+       repairs chose. Three changes to the flow did not narrow the spread,
+       so the layout stays and its margin is stated with the spread.
+     - run r33, and the derivative's sign-off (+46.57 ps, runs r34 and
+       r35)
 
 3. Checked and held
 ===================

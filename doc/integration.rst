@@ -240,19 +240,60 @@ repeater. 963 spare cells are left, among them all 83 spare flops and all
 9. Three-lane derivative
 ========================
 
-The derivative ``mtf_refit_3lane`` has the block's ports, clocks, resets,
-modes and pin edges, and refits three candidates every four cycles (750
-refits per 1000 cycles) for wedges whose occupancy needs them. Its die is
-209.034 x 150.120 um, against 199.098 x 142.560 um, and its hand-off views
-are built by ``make signoff-3lane`` under ``build/three_lane/handoff``.
+The derivative ``mtf_refit_3lane``, released first in release 2.0, has the
+block's ports, clocks, resets, modes, pin edges and pin order, and refits
+three candidates every four cycles (750 refits per 1000 cycles) for wedges
+whose occupancy needs them. The items below are those that differ from the
+block. Its hand-off views, the same set as in section 7, are built by
+``make handoff-3lane`` into ``build/three_lane/handoff`` from its sign-off
+run, and checked as the block's (run r34).
 
-Its exchange pins keep the order and spacing of the pin-order file, centred
-on its taller east edge, so they lie 3.744 um higher than the block's. A
-processor therefore uses twelve blocks of one product and never mixes
-them, so that each ``xchg_out`` pin still lies one track from its
-neighbour's ``xchg_in`` pin.
+9.1 Outline and pins
+--------------------
 
-Its supply follows section 6 on its own die: the same 40 um lattice from
-the die's lower left corner, with 10 bumps a rail. The supply current is
-about 112 mA (70.9 mW at 0.63 V), about 11.2 mA a bump, and the worst
-static drop is 2.31% (run r31).
+The outline is larger, and the pins keep their edges, layers and order.
+
+=========================== ============================ ============================
+Item                        Block                        Derivative
+=========================== ============================ ============================
+die                         199.098 x 142.560 um         209.034 x 150.120 um
+core                        196.938 x 140.400 um         206.874 x 147.960 um
+exchange pins, east edge    y = 52.284 to 90.348 um      y = 56.028 to 94.092 um
+=========================== ============================ ============================
+
+The exchange pins keep the spacing of the pin-order file, centred on the
+taller east edge, so they lie 3.744 um higher than the block's. A processor
+therefore uses twelve blocks of one product and never mixes them, so that
+each ``xchg_out`` pin still lies one track from its neighbour's ``xchg_in``
+pin.
+
+9.2 Power
+---------
+
+The supply follows section 6 on the derivative's own die: the same 40 um
+bump lattice from the die's lower left corner, with 10 bumps a rail, whose
+feed points ``make three-lane-bumps`` writes from the derivative's grid.
+Power at SS on the workload is 70.5 mW, of which 48.0 mW are the 16 macros
+at the specified 3 mW each, so the supply current is about 112 mA, about
+11.2 mA a bump. The worst static drop is 2.31% (14.6 mV) at that lattice
+(run r34). The macro figures are estimates (section 6).
+
+9.3 STATUS and revision
+-----------------------
+
+Software tells the products apart by STATUS (*mtf_refit interface*,
+section 3.2).
+
+============= ================= =================
+STATUS bits   Block             Derivative
+============= ================= =================
+[7:4] LANES   2                 3
+[11:8]        1 (release 1.3)   1 (first layout)
+============= ================= =================
+
+Each revision bit of the derivative is driven by one of a tie-high and a
+tie-low cell that both stay in the layout (floorplan note, section 9.4). A
+metal-only change steps the revision by moving each bit's net from the
+output of one cell to the other's, in the signal layers beside the cells,
+with no spare cell and no change to the base layers. The derivative's spare groups
+serve a logic fix as the block's do (section 8).

@@ -651,7 +651,9 @@ released.
 
 The figures that depend on the lane count are compared below. Response
 times count ``clk`` cycles from the ``axi_clk`` edge that accepts the
-access, with no core reset in between.
+access, with no core reset in between. The testbench holds every table
+access of every case to them, at two lanes in run r35 and at three in run
+r34.
 
 =============================================== ============== ===============
 Item                                            Two lanes      Three lanes
@@ -700,9 +702,9 @@ and the slave raises its response at the next ``axi_clk`` edge.
 
 At three lanes *w* is at most 3, so the macro takes a write, or is read, by
 edge *A* + 8. That is well inside the 24-cycle bound of *mtf_refit
-interface*, section 4.1, which the derivative keeps. The testbench measures
-the write response in four classes of bank and phase, one for each *w*, as
-6, 8, 8 and 10 cycles.
+interface*, section 4.1, which the derivative keeps. For a wait *w* of 0,
+1, 2 and 3 cycles the testbench measured the write response as 6, 8, 8 and
+10 cycles and the read response as 8, 10, 10 and 12 (run r34).
 
 17.4 STATUS
 -----------
@@ -715,7 +717,10 @@ that a metal-only change of a later layout can step it.
 17.5 Verification
 -----------------
 
-The derivative's testbench is the two-lane block's, unchanged, and runs the
-cases that the reference model writes at three lanes. Its workload gives
-every crossing at least 19 stored station 4 seeds, so that every entry
-opportunity is taken, and it must measure 750 refits per 1000 cycles.
+The derivative's testbench is the two-lane block's, and runs the cases
+that the reference model writes at three lanes, which carry the lane count
+for the testbench's response ranges. Its workload gives every crossing at
+least 19 stored station 4 seeds, so that every entry opportunity is taken,
+and it must measure 750 refits per 1000 cycles. At both lane counts the
+testbench counts each crossing's entry opportunities and fails one left
+empty while a seed of its crossing waited.
