@@ -68,7 +68,7 @@ if {[catch {extracted_parasitics 5_route} message]} {
 # nets that the repair touched are routed anew.
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
-repair_timing -setup
+repair_timing -setup -setup_margin $route(final_setup_margin)
 detailed_placement
 check_placement
 global_route -end_incremental

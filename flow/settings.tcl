@@ -65,6 +65,9 @@ set layers(signal)             {M2 M7}
 set layers(clock)              {M4 M7}
 set layers(supply_top)         M9
 
+# Setup slack that the last repair, on extracted wires, aims to keep
+set route(final_setup_margin)  0        ;# ps
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
