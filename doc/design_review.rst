@@ -458,10 +458,10 @@ listed below.
      - low
      - The worst paths are the lanes' multiplier stages, with the same
        registers and clock arrivals, and differ in the cells that the timing
-       repairs chose. Three changes to the flow did not narrow the spread,
-       so the layout stays and its margin is stated with the spread.
-     - run r33, and the derivative's sign-off (+46.57 ps, runs r34 and
-       r35)
+       repairs chose, since the last repair, on extracted wires, had no
+       margin. It now aims at 50 ps on the derivative, and two layouts that
+       had differed by 15 ps both routed to +50.1 ps.
+     - run r33, and the derivative's sign-off (runs r34 and r35)
 
 3. Checked and held
 ===================

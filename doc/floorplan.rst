@@ -523,6 +523,12 @@ each lane keeps its strip (run r30). The lanes' return registers stand at
 x = 38, 64 and 101 um, at the band's middle height, and the farthest
 return, from gain bank 4 to lane 0, spans 175 um.
 
+The lanes' multiplier stages hold the design's least setup slack. The
+route stage's last repair, on extracted wires, aims at 50 ps of setup slack
+on the derivative, since without a margin of its own the routed slack of
+these stages moved by 29 ps from one layout of the same placement to the
+next (run r33).
+
 9.3 Pins and supply
 -------------------
 

@@ -15,8 +15,9 @@ Attempts 4 to 6 of run r30 share one placement (+15.8 ps) and routed to
 and gave the same figures, and attempt 6 rebuilt to run r31's DEF. The
 worst 40 paths of ``clk`` of each layout were reported at SS on the flow's
 extraction, and the union of the worst endpoints of two layouts was timed
-in both. Five more layouts tried three changes to the flow, each on the
-derivative alone (section 3). All figures are the flow's, at SS.
+in both. Ten more layouts tried five changes to the flow, each on the
+derivative alone, and the last one is kept (section 3). All figures are
+the flow's, at SS.
 
 2. What the paths show
 ----------------------
@@ -71,12 +72,13 @@ clock gate, and the multiplier's first gates:
 So the spread is the repairs' own: which multiplier paths end near the
 repair margin, and how many hold buffers they carry, changes with any
 change to the layout, here the spare groups (11 um step in attempt 4, 10
-um in attempts 5 and 6, with and without the tie nets kept).
+um in attempts 5 and 6, with and without the tie nets kept). No repair
+after that aimed above 0 ps on extracted wires, so nothing evened it out.
 
 3. Attempts to remove it
 ------------------------
 
-Three changes aimed at the cause, each on the derivative's flow alone and
+Five changes aimed at the cause, each on the derivative's flow alone and
 each tried with two spare lattices where it reached routing:
 
 === ===================================== ======== ====== ========= =============
@@ -85,7 +87,7 @@ No. Change                                Placed   Tree   Routed    Spread
 4   r30 attempt 4 (11 um step)            +15.8    +24.8  +54.6
 5   r30 attempt 5 (10 um step, ties not   +15.8    +17.6  +25.8
     kept)
-6   r30 attempt 6 (10 um step), released  +15.8    +13.4  +39.5     28.8 over 4-6
+6   r30 attempt 6 (10 um step)            +15.8    +13.4  +39.5     28.8 over 4-6
 7   ``scan_en`` not timed for setup in    -49.6    +13.2  +33.4
     the layout (sign-off times it in the
     shift mode)
@@ -95,31 +97,42 @@ No. Change                                Placed   Tree   Routed    Spread
 10  hold repairs keep 30 ps of setup      +15.8    +13.4  +25.7
     slack, 10 um step
 11  as 10, 11 um step                     +15.8    +28.3  +38.1     12.4 over 10-11
+12  hold repaired before setup after the  +15.8    +20.3  +26.9
+    tree and the global route, 10 um step
+13  as 12, 11 um step                     +15.8    +13.0  +35.2     8.3 over 12-13
+14  last repair, on extracted wires, aims +15.8    +13.4  +50.1
+    at 50 ps, 10 um step
+15  as 14, 11 um step                     +15.8    +10.4  +50.1     0.0 over 14-15
 === ===================================== ======== ====== ========= =============
 
 Change 7 removes the scan-enable paths from the repair after the tree (8
 failing endpoints instead of 225), but the placer then moved the lanes
-(-49.6 ps placed) and routing ended at +33.4 ps. Change 8 raised the
-repair's aim without narrowing the spread, and change 10 made the hold
-repair give up less setup slack, without effect on the tree stage and with
-a worse routed figure. None gave a figure above the spread of the released
-flow, so none was kept, and the flow is unchanged.
+(-49.6 ps placed) and routing ended at +33.4 ps. Changes 8, 10 and 12 act
+on the repairs before routing, whose figures are estimates, and the routed
+figure kept moving with the spare lattice.
+
+The last repair of the route stage, on extracted wires, had no margin, so
+it changed nothing once every path met, and the routed slack was whatever
+the earlier repairs had left. Change 14 gives it a margin of 50 ps. It
+resized 34 cells on the attempt 6 layout and 116 on the 11 um one, with no
+cell added and the cell area within 0.1 um2, and both layouts ended at
++50.1 ps, hold unchanged (+11.8 and +11.5 ps) and no routing violation.
+The margin is a level setting (``route(final_setup_margin)`` in
+``flow/levels/mtf_refit_3lane.tcl``), so the two-lane releases keep their
+flow and their fingerprints.
 
 4. Released margin
 ------------------
 
-The derivative is released on attempt 6's layout, the layout of run r31,
-whose DEF the release 2.0 fingerprint holds. Its setup margin at SS is
-+46.57 ps by sign-off (run r34) and +39.5 ps by the flow. The same flow
-gives +25.7 to +56.3 ps on the same netlist from changes that do not touch
-the lanes, so about 15 ps either side of the released figure is the repairs'
-variation on the lanes' multiplier stages, not a property of the outline,
-pins or macros. A later layout of the derivative should expect its setup
-margin anywhere in that range.
+The derivative is released on the layout of change 14, built by the flow
+with the margin, whose DEF the release 2.0 fingerprint holds. Its setup
+slack is +50.1 ps by the flow and RELEASED_SETUP by sign-off (run r34). The
+lanes' multiplier stages still set it, and the margin now sets their floor
+in place of the repairs' earlier choices.
 
 5. Not checked here
 -------------------
 
-The spread was not measured by sign-off, only by the flow. A hold-aware
-restructuring that keeps the stage 6 copies and scan inputs off the nets of
-the multipliers' inputs was not tried.
+The spread was measured by the flow, not by sign-off. A margin above 50 ps
+was not tried. The flow's figures of changes 4 to 15 are single runs with 8
+threads.
