@@ -32,6 +32,9 @@ RTL_PARAMETERS ?=
 # ----------------------------------------------------------------------------
 # Platform
 # ----------------------------------------------------------------------------
+# The flow scripts' installation, which holds the ASAP7 platform, where the
+# environment does not name it
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
