@@ -16,7 +16,7 @@ PYTHON       ?= python3
 
 # The level that the flow builds, and its lane count
 LEVEL        ?= mtf_refit
-ifeq ($(origin LANES),undefined)
+ifneq ($(origin LANES),command line)
 LANES        := $(firstword $(shell sed -n 's/^set design(lanes) *\([0-9][0-9]*\).*/\1/p' $(wildcard flow/levels/$(LEVEL).tcl) flow/settings.tcl))
 endif
 
@@ -466,9 +466,13 @@ release-2.0: three-lane-final
 .PHONY: signoff-3lane handoff-3lane
 signoff-3lane: release-2.0 $(MACRO_LIBS)
 	signoff run $(THREE_SIGNOFF) --out build/signoff/$(basename $(notdir $(THREE_SIGNOFF))) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory three-lane-checks handoff-3lane
+
+# The own checks on the derivative's layout, which read its sign-off run
+.PHONY: three-lane-checks
+three-lane-checks: three-lane-final
 	$(call three_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
 	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad picture)
-	$(MAKE) --no-print-directory handoff-3lane
 
 # The derivative's hand-off views and their checks, from its sign-off run
 handoff-3lane: three-lane-final
