@@ -126,7 +126,7 @@ flow and their fingerprints.
 
 The derivative is released on the layout of change 14, built by the flow
 with the margin, whose DEF the release 2.0 fingerprint holds. Its setup
-slack is +50.1 ps by the flow and RELEASED_SETUP by sign-off (run r34). The
+slack is +50.1 ps by the flow and +56.22 ps by sign-off (run r34). The
 lanes' multiplier stages still set it, and the margin now sets their floor
 in place of the repairs' earlier choices.
 

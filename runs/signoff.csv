@@ -22,11 +22,11 @@ mtf_refit_3lane,excepted_endpoints,0
 mtf_refit_3lane,exceptions,2
 mtf_refit_3lane,hold_slack_ns,0.011315
 mtf_refit_3lane,period_ns,1
-mtf_refit_3lane,power_mw,70.5039
-mtf_refit_3lane,setup_slack_ns,0.046568
+mtf_refit_3lane,power_mw,70.5082
+mtf_refit_3lane,setup_slack_ns,0.056221
 mtf_refit_3lane,synth_cells,56041
 mtf_refit_3lane,timed_endpoints,63772
-mtf_refit_3lane,wire_length_um,517614
+mtf_refit_3lane,wire_length_um,517608
 mtf_refit_eco,bench_cycles,4004
 mtf_refit_eco,bench_refits_per_kcycle,500
 mtf_refit_eco,cell_area_um2,9728.39
