@@ -109,7 +109,41 @@ crossings without seeds.
 4. Own checks
 -------------
 
-OWN_CHECKS
+The own checks ran on the same layout after the run, at commit
+``e4bf000``: the first pass at them stopped at the lookup slack table,
+since the derivative's sub-make took the two-lane count exported by its
+parent. The Makefile now takes the count from the level's settings in
+every sub-make unless the command line gives it, and ``make
+three-lane-checks handoff-3lane`` ran them all.
+
+===================================== ===================================================
+Check                                 Result
+===================================== ===================================================
+scan shift, every chain               24 chains, 15,039 flops, 905 cycles; bad copy with
+                                      chain 5 broken fails
+SLVT share                            15.31% placed, 5.97% routed; bad copy fails
+clock skew at port registers          pass at SS and FF (registers 28.7 and 16.1 ps of
+                                      skew); a 1 ps limit fails
+spare check                           108 groups, 1,296 cells, worst reach 25.7 um,
+                                      median 9.2 um; bad copy fails on every rule
+floorplan check, routed               85 passed, 0 failed (middle band 57.2%)
+lookup slack table                    ``doc/lookup_slack_3lane.rst``, lanes 0 to 2, SS and
+                                      FF; bad inputs fail
+lane check on the RTL                 3 lane instances, STATUS[7:4] = 3; 13 and 4 cycles
+                                      for every lane and bank; the late gain bank 4, a
+                                      lane count of 4 and a STATUS field of 2 fail
+lane check on the routed netlist      13 and 4 cycles for every lane and bank; the late
+                                      gain bank 4 fails on that bank alone
+hand-off views                        built by make handoff-3lane and checked (HANDOFF
+                                      CHECK PASS); bad inputs fail
+===================================== ===================================================
+
+The lookup paths keep far more slack than the lanes' own stages. At SS the
+worst lookup setup slack is 186.6 ps, at the macro stage of stub own bank
+3, and the worst lookup hold slack is 60.8 ps at SS and 14.9 ps at FF.
+Gain bank 4 to lane 0, the longest return, keeps 512.1 ps in the crossbar
+stage. The lanes' own
+stages keep 56.2 ps, the design's worst, so they set the clock.
 
 5. Not checked here
 -------------------
