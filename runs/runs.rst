@@ -19,8 +19,8 @@ of the area column, and from r26 on of release 1.3, a metal-only change on
 release 1.2's spares, whose used spares (2.9 um2) are also left out.
 From r29 on the runs are of the three-lane derivative, with ``LANES`` at
 3, whose spare cells are left out of the area column too; the timing of
-r31, r32 and r34 is sign-off's, and r32 also rebuilt release 1.3 (+53.80
-ps). From r33 on the derivative's route stage ends with a repair that aims
+r31, r32, r34 and r35 is sign-off's, and r32 and r35 also rebuilt release
+1.3 (+53.80 ps). From r33 on the derivative's route stage ends with a repair that aims
 at 50 ps of setup slack.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
@@ -64,6 +64,7 @@ Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   
 ``r32_clean_rebuild``          sign-off       +46.57     0          +11.32      0          0       11,822
 ``r33_routed_spread``          GDS            +50.1      0          +11.8       0          0       11,801
 ``r34_three_lane_release``     sign-off       +56.22     0          +11.32      0          0       11,822
+``r35_clean_rebuild``          sign-off       +56.22     0          +11.32      0          0       11,822
 ============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
