@@ -16,6 +16,9 @@ PYTHON       ?= python3
 
 # The level that the flow builds, and its lane count
 LEVEL        ?= mtf_refit
+
+# A drop-in layout takes its outline and pins from this DEF.
+OUTLINE_DEF  ?=
 ifneq ($(origin LANES),command line)
 LANES        := $(firstword $(shell sed -n 's/^set design(lanes) *\([0-9][0-9]*\).*/\1/p' $(wildcard flow/levels/$(LEVEL).tcl) flow/settings.tcl))
 endif
@@ -69,7 +72,7 @@ FLOW_SDC := constraints/$(TOP).flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 export TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
-export LIBS_SLOW LIBS_FAST DONT_USE THREADS RTL_FILES RTL_PARAMETERS FLOW_SDC LEVEL LANES
+export LIBS_SLOW LIBS_FAST DONT_USE THREADS RTL_FILES RTL_PARAMETERS FLOW_SDC LEVEL LANES OUTLINE_DEF
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -142,7 +145,7 @@ $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(STAMPS)/$(1).key
 	FLOW_CORNERS='$(4)' $$(call layout_stage,$(firstword $(2)),$(LOGS)/$(1).log)
 endef
 
-$(eval $(call layout_rule,2_1_floorplan,flow/floorplan.tcl,$(NETLIST) doc/xchg_pin_order.txt,slow))
+$(eval $(call layout_rule,2_1_floorplan,flow/floorplan.tcl,$(NETLIST) doc/xchg_pin_order.txt $(OUTLINE_DEF),slow))
 $(eval $(call layout_rule,2_2_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_1_floorplan.odb,slow))
 $(eval $(call layout_rule,2_3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_pdn.odb,slow))
 $(eval $(call layout_rule,3_place,flow/place.tcl flow/scan_stitch.tcl flow/spare_groups.tcl,$(FLOW_DIR)/2_3_scan_swap.odb,slow))
@@ -396,7 +399,7 @@ endif
 THREE_DIR     := build/three_lane
 THREE_SRC     := $(THREE_DIR)/src
 THREE_FLOW    := $(THREE_DIR)/flow
-THREE_PATCHES ?= $(METAL_PATCHES) derivative/three_lane.patch derivative/three_lane_tests.patch \
+THREE_PATCHES ?= $(METAL_PATCHES) eco/revision_cells.patch derivative/three_lane.patch derivative/three_lane_tests.patch \
 	derivative/bench_timing_tests.patch
 THREE_FAULTS  := $(sort $(ECO_FAULTS) $(wildcard derivative/faults/*.patch))
 THREE_SIGNOFF := signoff/mtf_refit_3lane.toml
@@ -495,6 +498,109 @@ three-lane-function: three-lane-src
 # planted in it is kept
 three-lane-reset-check:
 	$(MAKE) --no-print-directory reset-check RTL_FILES="$(THREE_RTL)" CHECK_DIR=$(THREE_DIR)/checks
+
+# ----------------------------------------------------------------------------
+# Revision B0
+# ----------------------------------------------------------------------------
+# Revision B0 is release 1.3's function on a new layout of the same outline,
+# pins and pin order, with its revision in STATUS set to 2 by metal-set
+# cells. Its sources are a copy of release 1.3's with the patches in b0/
+# applied, and its flow takes the outline and pins from release 1.3's final
+# layout, which release-1.3 rebuilds.
+B0_DIR      := build/b0
+B0_SRC      := $(B0_DIR)/src
+B0_FLOW     := $(B0_DIR)/flow
+B0_PATCHES  ?= $(METAL_PATCHES) eco/revision_cells.patch b0/revision_2.patch b0/stub_valid_gates.patch $(METAL_TESTS) \
+	b0/revision_2_tests.patch
+B0_SIGNOFF  := signoff/mtf_refit_b0.toml
+B0_RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(B0_SRC)/design.json"))["files"]))')
+B0_OUTLINE  := $(METAL_FLOW)/6_final.def
+
+# $(call b0_make,TARGETS)
+b0_make = $(MAKE) --no-print-directory FLOW_DIR=$(B0_FLOW) RTL_FILES="$(B0_RTL)" SIGNOFF=$(B0_SIGNOFF) \
+	LEVEL=mtf_refit_b0 OUTLINE_DEF=$(B0_OUTLINE) FLOW_SDC=constraints/mtf_refit_b0.flow.sdc HANDOFF=$(B0_DIR)/handoff HANDOFF_CHECK=$(B0_DIR)/handoff_check \
+	PICTURE_DOC=doc/images/layout_b0.png PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
+
+$(B0_DIR)/keys/src.key: FORCE
+	$(call content_key,$(ECO_INPUTS) $(B0_PATCHES) $(ECO_FAULTS) scripts/eco_design.py,$(B0_SRC))
+
+$(B0_SRC)/design.json: $(B0_DIR)/keys/src.key
+	rm -rf $(B0_SRC) && mkdir -p $(B0_SRC)/faults
+	cp -r rtl model tb tests design.json $(B0_SRC)/
+	for change in $(B0_PATCHES); do patch -s -p1 -d $(B0_SRC) < $$change || exit 1; done
+	cd $(B0_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(B0_DIR))/cases.log
+	for fault in $(ECO_FAULTS); do \
+	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(B0_SRC)/#' $$fault > $(B0_SRC)/faults/$$(basename $$fault) || exit 1; done
+	$(PYTHON) scripts/eco_design.py --prefix $(B0_SRC) $(B0_SRC)/design.json > $@.new
+	mv $@.new $@
+
+.PHONY: b0-src b0-synth b0-place b0-route b0-final b0-model-check b0-function b0-reset-check
+b0-src: $(B0_SRC)/design.json
+
+b0-synth: b0-src
+	$(call b0_make,$(B0_FLOW)/1_synth/$(TOP).v)
+
+b0-place: b0-src metal-final
+	$(call b0_make,$(B0_FLOW)/3_place.def)
+
+b0-route: b0-src metal-final
+	$(call b0_make,$(B0_FLOW)/5_route.def)
+
+b0-final: b0-src metal-final
+	$(call b0_make,$(B0_FLOW)/6_final.gds $(B0_FLOW)/6_final.v)
+
+b0-model-check: b0-src
+	cd $(B0_SRC) && $(PYTHON) model/check_model.py
+
+b0-function: b0-src
+	signoff run $(B0_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/checks/b0_function
+
+# The four-state reset check on the copy as it stands, so that a fault
+# planted in it is kept
+b0-reset-check:
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(B0_RTL)" CHECK_DIR=$(B0_DIR)/checks
+
+# The cases of B0's copy equal release 1.3's but for the revision in STATUS
+# reads. A copy with one stimulus word changed must fail.
+B0_CASES_BAD := $(B0_DIR)/checks/cases_bad
+
+.PHONY: b0-cases b0-cases-bad
+b0-cases: b0-src metal-src
+	$(PYTHON) scripts/compare_cases.py --reference $(METAL_SRC)/tests/cases --candidate $(B0_SRC)/tests/cases --revision 1:2
+
+b0-cases-bad: b0-src metal-src
+	rm -rf $(B0_CASES_BAD) && mkdir -p $(B0_CASES_BAD) && cp -r $(B0_SRC)/tests/cases $(B0_CASES_BAD)/
+	$(PYTHON) -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); word = lines[1001]; lines[1001] = word[:-1] + "%x" % (int(word[-1], 16) ^ 1); open(path, "w").write("\n".join(lines))' $(B0_CASES_BAD)/cases/workload/stim.hex
+	@if $(PYTHON) scripts/compare_cases.py --reference $(METAL_SRC)/tests/cases --candidate $(B0_CASES_BAD)/cases \
+	    --revision 1:2 > $(B0_CASES_BAD)/compare.log 2>&1; then \
+	    echo "FAIL  the case comparison passed a copy with a changed stimulus word"; exit 1; fi
+	@grep '^FAIL' $(B0_CASES_BAD)/compare.log | head -3
+	@grep -q '^FAIL.*workload.*stim.hex' $(B0_CASES_BAD)/compare.log || \
+	    { echo "FAIL  the changed stimulus word failed for another reason"; exit 1; }
+	@echo "PASS  the case comparison rejects a copy with a changed stimulus word"
+
+# Release 2.1 is B0's first layout, whose routed and final DEF must equal
+# the release's byte for byte.
+RELEASE_2_1_HASHES := b0/release_2_1.sha256
+
+.PHONY: release-2.1
+release-2.1: release-1.3 b0-final
+	$(call same_as_release,5_route.def,$(RELEASE_2_1_HASHES),$(B0_FLOW),2.1)
+	$(call same_as_release,6_final.def,$(RELEASE_2_1_HASHES),$(B0_FLOW),2.1)
+
+# Sign-off of B0's layout, then the project's own checks and hand-off views
+.PHONY: signoff-b0 b0-checks handoff-b0
+signoff-b0: release-2.1 $(MACRO_LIBS)
+	signoff run $(B0_SIGNOFF) --out build/signoff/$(basename $(notdir $(B0_SIGNOFF))) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory b0-checks handoff-b0
+
+b0-checks: b0-final
+	$(MAKE) --no-print-directory b0-cases b0-cases-bad
+	$(call b0_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
+	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad picture)
+
+handoff-b0: b0-final
+	$(call b0_make,handoff handoff-check handoff-check-bad)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL
@@ -658,6 +764,24 @@ reset-check-bad: $(RESET_DIR)/files.f
 # Everything that CI runs
 .PHONY: ci
 ci: tools-present model-check eco-model-check metal-model-check function lane-check lane-check-mismatch reset-check reset-check-bad ci-layout three-lane-ci
+
+# ----------------------------------------------------------------------------
+# Power estimate of a layout stage
+# ----------------------------------------------------------------------------
+# A stage's power at the slow corner on the activity that a sign-off run
+# recorded, by kind of cell and by unit, to judge a layout change before
+# sign-off: make power-estimate ESTIMATE_STAGE=4_cts ESTIMATE_ACTIVITY=FILE
+ESTIMATE_STAGE    ?= 5_route
+ESTIMATE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+.PHONY: power-estimate
+power-estimate:
+	@test -s $(FLOW_DIR)/$(ESTIMATE_STAGE).odb || { echo "FAIL  $(FLOW_DIR)/$(ESTIMATE_STAGE).odb is missing"; exit 1; }
+	@test -s $(ESTIMATE_ACTIVITY) || { echo "FAIL  $(ESTIMATE_ACTIVITY) is missing: a sign-off run's power check writes it"; exit 1; }
+	@mkdir -p $(REPORTS)
+	FLOW_CORNERS=slow ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_TABLE=$(REPORTS)/$(ESTIMATE_STAGE).power.tsv \
+	    $(OPENROAD) -threads $(THREADS) flow/power_estimate.tcl > $(LOGS)/$(ESTIMATE_STAGE).power.log 2>&1 || { tail -3 $(LOGS)/$(ESTIMATE_STAGE).power.log; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(REPORTS)/$(ESTIMATE_STAGE).power.tsv | tee $(REPORTS)/$(ESTIMATE_STAGE).power.rpt
 
 # ----------------------------------------------------------------------------
 # Views
