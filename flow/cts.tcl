@@ -31,10 +31,9 @@ foreach inst [$block getInsts] {
 # Trees
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -max_skew 25
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -max_skew $cts(max_skew)
 
 # Each macro clock pin gets a leaf buffer of its own, a copy of the one that
 # clocks the nearest flop sharing its old clock net, fed from the same net
@@ -108,6 +107,14 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+if {$scan(order_by_leaf)} {
+    set scan_order by_leaf
+    source [file join [file dirname [info script]] scan_stitch.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Budgets on the tree
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival at the registers, which the
@@ -175,8 +182,8 @@ puts [format "Clock arrival: clk %.1f ps, axi_clk %.1f ps after %d delay buffers
 # Repair
 # ----------------------------------------------------------------------------
 repair_clock_nets
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_hold $cts(hold_margin)
 detailed_placement
 check_placement
 

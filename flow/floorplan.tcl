@@ -49,6 +49,25 @@ set die_height [expr {(2 * $margin * ($aspect + 1) + sqrt(pow(2 * $margin * ($as
 set row_pair [expr {2 * $floorplan(row_height)}]
 set core_height [expr {ceil(($die_height - 2 * $margin) / $row_pair) * $row_pair}]
 set core_width [expr {ceil($core_needed / $core_height / $floorplan(site_width)) * $floorplan(site_width)}]
+
+# A drop-in layout keeps the die of the layout that it replaces.
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
+if {$outline_def ne ""} {
+    set outline_text [read_text $outline_def]
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $outline_text -> def_units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $outline_text -> die_x die_y]} {
+        error "no units or die area in $outline_def"
+    }
+    set core_width [expr {double($die_x) / $def_units - 2 * $margin}]
+    set core_height [expr {double($die_y) / $def_units - 2 * $margin}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -225,6 +244,40 @@ set_io_pin_constraint -region top:* -pin_names [ports_matching $pins(north)]
 set_io_pin_constraint -region left:* -pin_names [ports_matching $pins(west)]
 place_pins -hor_layers $pins(horizontal_layer) -ver_layers $pins(vertical_layer) \
     -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+
+# Pins of a drop-in layout
+# Every signal pin takes the shape, layer and status that it has in the
+# layout replaced, and the placement stage leaves the pins where they are.
+if {$outline_def ne ""} {
+    set pins_text [string range $outline_text [string first "\nPINS " $outline_text] [string first "\nEND PINS" $outline_text]]
+    set copied 0
+    foreach entry [split $pins_text ";"] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+            ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$} [string trim $entry] -> status x y]} {
+            error "pin $name of $outline_def has no single upright shape"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $outline_def is not a port of the design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set scale [expr {double([$block getDefUnits]) / $def_units}]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        incr copied
+    }
+    set ports [llength [lsearch -all -regexp -not [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$copied != $ports} {
+        error "$copied pins copied from $outline_def for $ports ports"
+    }
+    puts "Pins: $copied copied from $outline_def"
+}
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -50,10 +50,13 @@ if {[llength $place(lane_order)]} {
     global_placement -timing_driven -density $place(density) -pad_left 1 -pad_right 1
 }
 
-# Scan chains, then pins again beside the cells that they serve
+# Scan chains, then pins again beside the cells that they serve, unless a
+# drop-in layout keeps the pins of the layout that it replaces
 source [file join [file dirname [info script]] scan_stitch.tcl]
-place_pins -hor_layers $pins(horizontal_layer) -ver_layers $pins(vertical_layer) \
-    -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+if {![info exists ::env(OUTLINE_DEF)] || $::env(OUTLINE_DEF) eq ""} {
+    place_pins -hor_layers $pins(horizontal_layer) -ver_layers $pins(vertical_layer) \
+        -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+}
 
 # Port buffers of the east and west edges beside their pins
 # The placer pulls a port buffer toward its loads, which left up to 84 um of

@@ -45,8 +45,8 @@ global_route -guide_file [file join $flow_dir 5_route.guide] \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_hold $route(hold_margin)
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -67,8 +67,11 @@ if {[catch {extracted_parasitics 5_route} message]} {
 # wires than on the global routes, so hold is repaired again and only the
 # nets that the repair touched are routed anew.
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+repair_hold $route(hold_margin)
 repair_timing -setup -setup_margin $route(final_setup_margin)
+if {$route(recover_power)} {
+    repair_timing -recover_power 100 -setup_margin $route(final_setup_margin)
+}
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -1,10 +1,11 @@
 # ============================================================================
-# scan_stitch.tcl: scan chains stitched by location
+# scan_stitch.tcl: scan chains stitched by location or clock leaf
 # ============================================================================
 
 # Chains are cut per clock domain and snake through bands of the die, so
 # each starts and ends near the west edge, where its ports are. SDFH has
-# QN only, so every stage inverts the shifted data.
+# QN only, so every stage inverts the shifted data. Sourced again after the
+# clock tree with scan_order set to by_leaf, it stitches the chains anew.
 
 set block [ord::get_db_block]
 
@@ -63,6 +64,7 @@ proc location {inst} {
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match $spare(prefix)* [$inst getName]]} continue
     set domain [clock_domain [$inst findITerm CLK]]
     if {$domain eq ""} {
         error "scan flop [$inst getName] has no clock port behind its clock pin"
@@ -97,12 +99,7 @@ if {[dict get $chains $largest] < 1} {
 
 # Order within a domain: bands by height; each band goes east on its lower
 # half and back west on its upper half.
-proc snake {members count} {
-    set placed {}
-    foreach inst $members {
-        lassign [location $inst] x y
-        lappend placed [list $inst $x $y]
-    }
+proc snake_items {placed count} {
     set placed [lsort -real -index 2 $placed]
     set size [expr {int(ceil(double([llength $placed]) / $count))}]
     set ordered {}
@@ -116,11 +113,116 @@ proc snake {members count} {
     return $ordered
 }
 
+proc snake {members count} {
+    set placed {}
+    foreach inst $members {
+        lassign [location $inst] x y
+        lappend placed [list $inst $x $y]
+    }
+    snake_items $placed $count
+}
+
+# Order by clock leaf, after the tree: a shift path between flops on one
+# leaf net sees no skew, so it needs no hold buffer. Each clock gate's
+# leaves stay together, and from wherever the chain stands it goes on to
+# the nearest gate, the nearest of its leaves and the nearest of that
+# leaf's flops, so that the shift wires, which switch with the data, stay
+# short.
+proc clock_gate_of {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+        }
+        set input [lindex [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return [$driver getName]
+        }
+        set net [$input getNet]
+    }
+    return [$net getName]
+}
+
+proc centre {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [location $inst] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Index of the item, given as {payload x y}, nearest to a point
+proc nearest {items x y} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+proc by_leaf {members count} {
+    set leaves [dict create]
+    foreach inst $members {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set gates [dict create]
+    dict for {leaf insts} $leaves {
+        dict lappend gates [clock_gate_of [[[lindex $insts 0] findITerm CLK] getNet]] $insts
+    }
+
+    set flops {}
+    set x 0.0
+    set y 0.0
+    set blocks [lmap {gate groups} $gates {list $groups {*}[centre [concat {*}$groups]]}]
+    while {[llength $blocks]} {
+        set pick [nearest $blocks $x $y]
+        set groups [lmap insts [lindex $blocks $pick 0] {list $insts {*}[centre $insts]}]
+        set blocks [lreplace $blocks $pick $pick]
+        while {[llength $groups]} {
+            set pick [nearest $groups $x $y]
+            set left [lmap inst [lindex $groups $pick 0] {list $inst {*}[location $inst]}]
+            set groups [lreplace $groups $pick $pick]
+            while {[llength $left]} {
+                set pick [nearest $left $x $y]
+                lassign [lindex $left $pick] inst x y
+                lappend flops $inst
+                set left [lreplace $left $pick $pick]
+            }
+        }
+    }
+
+    set size [expr {int(ceil(double([llength $flops]) / $count))}]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend chains [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    }
+    return $chains
+}
+
 # Stitch
+if {![info exists scan_order]} {
+    set scan_order snake
+}
 set port 0
 set lengths {}
 dict for {domain members} $flops {
-    foreach chain [snake $members [dict get $chains $domain]] {
+    foreach chain [$scan_order $members [dict get $chains $domain]] {
         set previous [bterm_net "scan_in\[$port\]"]
         foreach inst $chain {
             [$inst findITerm SI] connect $previous
@@ -167,4 +269,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "Scan chains: $port chains over $total flops: $lengths"
+# Buffers left without loads by a second stitch
+set removed 0
+for {set round 0} {$scan_order ne "snake" && $round < 8} {incr round} {
+    set dangling {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || [$out getSigType] eq "CLOCK"} continue
+        if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+            lappend dangling $inst
+        }
+    }
+    if {![llength $dangling]} break
+    foreach inst $dangling {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+    }
+}
+
+puts "Scan chains: $port chains over $total flops by $scan_order, $removed buffers removed: $lengths"

@@ -59,20 +59,36 @@ set bump(top_width)            2.0      ;# um, M8 and M9 straps, M8's widest
 set bump(straps_per_site)      2        ;# M8 and M9 straps of each net a lattice pitch
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set cts(root_buffer)           BUFx12f_ASAP7_75t_L
+set cts(buffers)               {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(cluster_size)          24       ;# sinks a leaf buffer
+set cts(cluster_diameter)      40       ;# um
+set cts(max_skew)              25       ;# ps
+set cts(setup_margin)          10       ;# ps
+set cts(hold_margin)           15       ;# ps
+set hold(delay_cells)          {}       ;# cells freed for hold repair alone
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set layers(signal)             {M2 M7}
 set layers(clock)              {M4 M7}
 set layers(supply_top)         M9
 
-# Setup slack that the last repair, on extracted wires, aims to keep
-set route(final_setup_margin)  0        ;# ps
+# Margins of the repairs on global routes and extracted wires
+set route(setup_margin)        5        ;# ps
+set route(hold_margin)         10       ;# ps
+set route(final_setup_margin)  0        ;# ps, setup slack that the last repair aims to keep
+set route(recover_power)       0        ;# 1: power recovered on the slack left after routing
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan(max_chain)            700
 set scan(flop_twin)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(order_by_leaf)        0        ;# 1: stitched again by clock leaf after the tree
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -86,6 +86,18 @@ proc extracted_parasitics {name} {
     }
 }
 
+# Hold repair, with the level's delay cells freed for it alone
+proc repair_hold {margin} {
+    set cells [get_lib_cells -quiet $::hold(delay_cells)]
+    if {[llength $cells]} {
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+
 # Every supply pin on its net, and every net on the grid
 proc check_supplies {} {
     set open {}
