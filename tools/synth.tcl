@@ -53,7 +53,15 @@ if {[llength $revision_cells] > 0} {
 # Aimed at 90% of the period: at the full period the lanes' multiplier
 # stages missed by about 100 ps after placement.
 set_layout_estimate -figures {aim 0.9}
-synthesize -stages $out/stages
+set power_weight [expr {[info exists ::env(SYNTH_POWER)] ? $::env(SYNTH_POWER) : 0}]
+if {$power_weight > 0 && [info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+    read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+}
+if {$power_weight > 0} {
+    synthesize -stages $out/stages -power $power_weight
+} else {
+    synthesize -stages $out/stages
+}
 
 # Results
 write_netlist -flat -paths $out/mtf_refit.v
