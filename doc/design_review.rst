@@ -463,7 +463,106 @@ listed below.
        had differed by 15 ps both routed to +50.1 ps.
      - run r33, and the derivative's sign-off (runs r34 and r35)
 
-3. Checked and held
+3. Findings on revision B0 and release 2.0
+==========================================
+
+Revision B0 is the two-lane block's next all-layer layout, with at least
+15% less logic power at full rate. The change review of its plan, and the
+review of release 2.0, found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-8
+     - The STATUS revision of the reference model is set by release 1.3's
+       test changes, which are held as released. B0 reads revision 2, so
+       every bench run would fail on B0's sources and netlists.
+     - serious
+     - B0's own test change sets the model's revision to 2 alone, applied
+       after release 1.3's test changes. The cases that B0's copy writes
+       must equal release 1.3's but for the revision bits of STATUS reads.
+     - ``make b0-cases`` (11 cases, 14 STATUS reads stepped from 1 to 2) and
+       ``make b0-cases-bad`` (one stimulus word changed), and B0's bench on
+       the RTL and both netlists in B0's sign-off (run r38)
+   * - CR-9
+     - Clock gating by valid is already in the lanes, crossbar and stub
+       path, and at full rate every lane stage holds a candidate, so a bound
+       set from a whole-run figure could not be reached by gating alone.
+     - serious
+     - The bound comes from release 1.3's breakdown at full rate, and each
+       saving from a cause in it: hold buffers on shift and data paths,
+       the tree, the stub banks' idle word-valid bits, repair buffers and
+       the mapping of the logic (specification, section 18).
+     - run r36 (release 1.3's breakdown by kind and unit) and run r37 (each
+       attempt's breakdown from sign-off)
+   * - CR-10
+     - A window set in B0's own configuration, or a saving that shows only
+       while the lanes idle, would meet a whole-run bound with no saving in
+       operation.
+     - serious
+     - The locked limits fix the run and the window, 2,200 to 3,550 ns, and
+       the goal is on the total less the macros there.
+     - sign-off's goals check on B0 (run r38), and release 1.3 measured in
+       the same window (run r36)
+   * - CR-11
+     - The frozen check compares B0 with release 1.3's final DEF, which
+       exists only once release 1.3 is rebuilt.
+     - medium
+     - ``make release-2.1`` and ``make signoff`` rebuild release 1.3 first,
+       and B0's abstract is compared with release 1.3's, built in the same
+       run.
+     - the clean ``make signoff`` (run r39), and ``make b0-lef`` with
+       ``make b0-lef-bad`` (the clock pin moved by one track)
+   * - CR-12
+     - Chains stitched by location join neighbours on different clock
+       branches, whose skew then needs hold buffers on the shift paths, and
+       these switch with every functional toggle of the flop before them.
+     - medium
+     - After the tree the chains are stitched again by clock gate and leaf
+       net, each next flop the nearest one on the same leaf. Hold is
+       repaired on extracted wires and must still meet at FF.
+     - run r37 (hold buffers on shift paths from 5,463 in release 1.3 to
+       about 100) and hold at FF in B0's sign-off (run r38)
+   * - R21-1
+     - The clean run of release 2.0 ended before the derivative's hand-off
+       views were written, so no complete clean run of that release exists.
+     - medium
+     - The clean run of release 2.1 is started early in a session and
+       recorded whole, every part of ``make signoff`` included.
+     - run r39
+   * - R21-2
+     - The README's table of the derivative cited run r35 for testbench
+       figures that run r35's record gives as run r34's.
+     - low
+     - Each figure in the README names the run whose record holds it.
+     - the README's tables
+   * - R21-3
+     - The layout timed ``scan_en`` at half a core clock period, a budget
+       that no mode has, and sized its tree of over 12,000 loads for it.
+     - medium
+     - B0's layout gives ``scan_en`` the shift budget, half the 10 ns
+       tester period, over ten core clock periods, and keeps the enable free
+       so that shift and capture paths both get hold repair. Released
+       layouts keep their fingerprints.
+     - run r36 (release 1.3's tree: 1,034 cells) and run r37 (B0's tree),
+       with hold at FF in B0's sign-off (run r38)
+   * - R21-4
+     - Every released drop was judged at the whole-run average power, half
+       of it table preload with the lanes idle.
+     - low
+     - Both products' power and drop are stated at full rate, from sign-off's
+       power and drop checks with the window: release 1.3 81.20 mW and
+       2.50%, the derivative 89.90 mW and 2.57%, both under 3%. B0 is judged
+       at full rate by its limits.
+     - run r36, and B0's sign-off (run r38)
+
+4. Checked and held
 ===================
 
 The phase arithmetic for two and three lanes (no bank collision, the step 1

@@ -199,8 +199,9 @@ A counter read returns its value in some core cycle between the acceptance
 of the read address and the read response.
 
 The revision in STATUS[11:8] is the block's layout revision: 0 in releases
-1.0 to 1.2 and 1 from release 1.3. Software may read it to tell whether the
-drop counters can be cleared by a write.
+1.0 to 1.2, 1 in release 1.3 and 2 in revision B0 (release 2.1), which has
+release 1.3's function. Software may read it to tell whether the drop
+counters can be cleared by a write, which holds from revision 1 on.
 
 The three-lane derivative (*mtf_refit specification*, section 17) has the
 same register map and the same function as release 1.3. The STATUS fields

@@ -76,8 +76,11 @@ detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $reports 5_route.drc.rpt] -verbose 1
-
-extracted_parasitics 5_route
+if {[catch {extracted_parasitics 5_route} message]} {
+    puts "Route: $message; routing again"
+    detailed_route -output_drc [file join $reports 5_route.drc.rpt] -verbose 1
+    extracted_parasitics 5_route
+}
 report_stage 5_route
 
 write_stage 5_route

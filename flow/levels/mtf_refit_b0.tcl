@@ -16,6 +16,21 @@ set scan(order_by_leaf)        1
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# Hold is repaired with the delay cells, which give a hold buffer's delay
+# for a fraction of its input capacitance, and only to the margin that
+# sign-off's extraction keeps: the flow's extracted hold read 2 to 3 ps
+# below sign-off's at the fast corner.
 set hold(delay_cells)          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set cts(hold_margin)           5        ;# ps
-set route(hold_margin)         4        ;# ps
+set cts(hold_margin)           2        ;# ps
+set route(hold_margin)         2        ;# ps
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# As on the derivative, M5 stays off the strip inside each macro's pin edge,
+# since a via from there onto a stub bank's pin shorted to its supply pin.
+set macros(pin_edge_keepout)   0.5
+
+# The slack above the setup goal's 20 ps goes to power after routing.
+set route(final_setup_margin)  30       ;# ps
+set route(recover_power)       1
