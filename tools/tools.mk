@@ -53,6 +53,11 @@ SIM_TOOL := poppy
 four_state_sim = $(call tie_cell_models,$(dir $(1))tie_cells.sv) && \
 	timeout 600 $(SIM_TOOL) sim -f $(1) $(dir $(1))tie_cells.sv --top $(2) > $(3) 2>&1
 
+# A bench run dumped for synthesis's activity, in the same four-state
+# simulation: $(call activity_dump,FILE_LIST,TOP,VCD,PLUSARGS,LOG)
+activity_dump = $(call tie_cell_models,$(dir $(1))tie_cells.sv) && \
+	timeout 1200 $(SIM_TOOL) sim -f $(1) $(dir $(1))tie_cells.sv --top $(2) -vcd $(3) $(4) > $(5) 2>&1
+
 # The kit has simulation models for its RVT cells only, so the LVT clock
 # gate and tie cells get behavioural models for the project's own
 # simulations: $(call clock_gate_model,FILE), $(call tie_cell_models,FILE)
