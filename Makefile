@@ -108,7 +108,13 @@ $(MACRO_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/strip_macro_power.py
 # ----------------------------------------------------------------------------
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
-export SYNTH_DIR NETLIST
+
+# Weight of power against area in synthesis, 0 to build for timing and area,
+# and a dump of the top's ports on a workload, which the weight reads
+SYNTH_POWER          ?= 0
+SYNTH_ACTIVITY       ?=
+SYNTH_ACTIVITY_SCOPE ?= mtf_refit_tb/dut
+export SYNTH_DIR NETLIST SYNTH_POWER SYNTH_ACTIVITY SYNTH_ACTIVITY_SCOPE
 export SYNTH_SDC := $(FLOW_SDC)
 
 .PHONY: synth
@@ -116,7 +122,7 @@ synth: $(NETLIST)
 
 $(STAMPS)/synth.key: $(MACRO_LIBS) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
-	$(call content_key,$(RTL_FILES) $(MACRO_LIBS) tools/synth.tcl $(SDC_FILES),$(TOP) $(RTL_PARAMETERS) $(DONT_USE) $(LIBS_SLOW) $(SYNTH_VERSION) $(call synth_netlist,RECORD,LOG))
+	$(call content_key,$(RTL_FILES) $(MACRO_LIBS) tools/synth.tcl $(SDC_FILES) $(SYNTH_ACTIVITY),$(TOP) $(RTL_PARAMETERS) $(DONT_USE) $(LIBS_SLOW) $(SYNTH_VERSION) $(SYNTH_POWER) $(SYNTH_ACTIVITY_SCOPE) $(call synth_netlist,RECORD,LOG))
 
 $(NETLIST): $(STAMPS)/synth.key
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
@@ -516,10 +522,26 @@ B0_SIGNOFF  := signoff/mtf_refit_b0.toml
 B0_RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(B0_SRC)/design.json"))["files"]))')
 B0_OUTLINE  := $(METAL_FLOW)/6_final.def
 
+# Synthesis weighs 1% of power as 2% of area, on the activity of the
+# workload run at the top's ports.
+B0_SYNTH_POWER := 2
+B0_ACTIVITY    := $(B0_DIR)/activity/workload.vcd
+
 # $(call b0_make,TARGETS)
 b0_make = $(MAKE) --no-print-directory FLOW_DIR=$(B0_FLOW) RTL_FILES="$(B0_RTL)" SIGNOFF=$(B0_SIGNOFF) \
-	LEVEL=mtf_refit_b0 OUTLINE_DEF=$(B0_OUTLINE) FLOW_SDC=constraints/mtf_refit_b0.flow.sdc HANDOFF=$(B0_DIR)/handoff HANDOFF_CHECK=$(B0_DIR)/handoff_check \
+	LEVEL=mtf_refit_b0 OUTLINE_DEF=$(B0_OUTLINE) FLOW_SDC=constraints/mtf_refit_b0.flow.sdc \
+	SYNTH_POWER=$(B0_SYNTH_POWER) SYNTH_ACTIVITY=$(B0_ACTIVITY) HANDOFF=$(B0_DIR)/handoff HANDOFF_CHECK=$(B0_DIR)/handoff_check \
 	PICTURE_DOC=doc/images/layout_b0.png PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
+
+# The workload run of B0's bench, dumped for synthesis
+$(B0_ACTIVITY): $(B0_SRC)/design.json
+	@mkdir -p $(@D)
+	$(call clock_gate_model,$(@D)/clock_gate_cell.sv)
+	printf '%s\n' $(B0_RTL) $(BENCH_MODELS) $(@D)/clock_gate_cell.sv $(B0_SRC)/tb/mtf_refit_tb.sv > $(@D)/files.f
+	$(call activity_dump,$(@D)/files.f,mtf_refit_tb,$@.new,+case=workload +cases=$(B0_SRC)/tests/cases +period_ns=1,$(@D)/run.log) || \
+	    { tail -3 $(@D)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/run.log || { echo "FAIL  the workload run did not pass"; tail -3 $(@D)/run.log; exit 1; }
+	mv $@.new $@
 
 $(B0_DIR)/keys/src.key: FORCE
 	$(call content_key,$(ECO_INPUTS) $(B0_PATCHES) $(ECO_FAULTS) scripts/eco_design.py,$(B0_SRC))
@@ -537,16 +559,16 @@ $(B0_SRC)/design.json: $(B0_DIR)/keys/src.key
 .PHONY: b0-src b0-synth b0-place b0-route b0-final b0-model-check b0-function b0-reset-check
 b0-src: $(B0_SRC)/design.json
 
-b0-synth: b0-src
+b0-synth: b0-src $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/1_synth/$(TOP).v)
 
-b0-place: b0-src metal-final
+b0-place: b0-src metal-final $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/3_place.def)
 
-b0-route: b0-src metal-final
+b0-route: b0-src metal-final $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/5_route.def)
 
-b0-final: b0-src metal-final
+b0-final: b0-src metal-final $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/6_final.gds $(B0_FLOW)/6_final.v)
 
 b0-model-check: b0-src
@@ -579,6 +601,47 @@ b0-cases-bad: b0-src metal-src
 	    { echo "FAIL  the changed stimulus word failed for another reason"; exit 1; }
 	@echo "PASS  the case comparison rejects a copy with a changed stimulus word"
 
+# B0's abstract has the outline, pins and covered layers of release 1.3's,
+# built in the same run. A copy of B0's with the clock pin moved by one
+# track must fail.
+B0_LEF_BAD := $(B0_DIR)/checks/lef_bad
+
+.PHONY: b0-lef b0-lef-bad
+b0-lef: b0-final
+	$(call metal_make,build/handoff/$(TOP).lef)
+	$(call b0_make,$(B0_DIR)/handoff/$(TOP).lef)
+	$(PYTHON) scripts/compare_lef.py build/handoff/$(TOP).lef $(B0_DIR)/handoff/$(TOP).lef
+
+b0-lef-bad: b0-lef
+	@mkdir -p $(B0_LEF_BAD)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); at = text.index("  PIN clk\n"); rect = re.compile(r"RECT  (\S+) (\S+) (\S+) (\S+) ;"); found = rect.search(text, at); x0, y0, x1, y1 = (float(value) for value in found.groups()); sys.stdout.write(text[:found.start()] + "RECT  %g %g %g %g ;" % (x0, y0 + 0.048, x1, y1 + 0.048) + text[found.end():])' \
+	    $(B0_DIR)/handoff/$(TOP).lef > $(B0_LEF_BAD)/$(TOP).lef
+	@if $(PYTHON) scripts/compare_lef.py build/handoff/$(TOP).lef $(B0_LEF_BAD)/$(TOP).lef > $(B0_LEF_BAD)/compare.log 2>&1; then \
+	    echo "FAIL  the abstract comparison passed a clock pin moved by one track"; exit 1; fi
+	@grep '^FAIL' $(B0_LEF_BAD)/compare.log | head -2
+	@grep -q '^FAIL  pin clk:' $(B0_LEF_BAD)/compare.log || { echo "FAIL  the moved pin failed for another reason"; exit 1; }
+	@echo "PASS  the abstract comparison rejects a clock pin moved by one track"
+
+# The clock gates of the stub banks' word-valid bits change no function:
+# B0's placed netlist is proved equal to B0's sources without them.
+B0_UNGATED := $(B0_DIR)/ungated
+
+.PHONY: b0-gating-equivalence
+b0-gating-equivalence: b0-place
+	rm -rf $(B0_UNGATED) && mkdir -p $(B0_UNGATED) && cp -r $(B0_SRC)/rtl $(B0_UNGATED)/
+	patch -s -R -p1 -d $(B0_UNGATED) < b0/stub_valid_gates.patch
+	! grep -q u_valid_gate $(B0_UNGATED)/rtl/stub_bank.sv
+	$(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_UNGATED)/%,$(B0_RTL))" EQ_NAME=gating_equivalence)
+
+# B0's share of CI: its sources, their cases against release 1.3's, and
+# lock, design and bench. The layout needs release 1.3's, which CI does not
+# build.
+.PHONY: b0-ci
+b0-ci: b0-src $(MACRO_LIBS)
+	cd $(B0_SRC) && $(PYTHON) model/check_model.py
+	$(MAKE) --no-print-directory b0-cases b0-cases-bad
+	signoff run $(B0_SIGNOFF) --only lock,design,bench --out $(CHECK_DIR)/b0_ci
+
 # Release 2.1 is B0's first layout, whose routed and final DEF must equal
 # the release's byte for byte.
 RELEASE_2_1_HASHES := b0/release_2_1.sha256
@@ -595,7 +658,7 @@ signoff-b0: release-2.1 $(MACRO_LIBS)
 	$(MAKE) --no-print-directory b0-checks handoff-b0
 
 b0-checks: b0-final
-	$(MAKE) --no-print-directory b0-cases b0-cases-bad
+	$(MAKE) --no-print-directory b0-cases b0-cases-bad b0-lef b0-lef-bad
 	$(call b0_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
 	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad picture)
 
@@ -605,21 +668,22 @@ handoff-b0: b0-final
 # ----------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL
 # ----------------------------------------------------------------------------
-EQ_DIR := $(FLOW_DIR)/equivalence
+EQ_NAME ?= equivalence
+EQ_DIR  ?= $(FLOW_DIR)/$(EQ_NAME)
 
 .PHONY: equivalence
 equivalence: $(EQ_DIR)/equivalent
 
-$(STAMPS)/equivalence.key: $(FLOW_DIR)/3_place.def FORCE
+$(STAMPS)/$(EQ_NAME).key: $(FLOW_DIR)/3_place.def FORCE
 	$(call content_key,$(RTL_FILES) $(MACRO_MODELS) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages/ladder.txt $(EQUIV_JOB),$(LIBS_SLOW) $(call synth_reference,OUT,FINDINGS,LOG) $(call equivalence,FOLDER,LOG))
 
-$(EQ_DIR)/equivalent: $(STAMPS)/equivalence.key
+$(EQ_DIR)/equivalent: $(STAMPS)/$(EQ_NAME).key
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call synth_reference,$(EQ_DIR)/in/reference.v,$(EQ_DIR)/in/findings.txt,$(LOGS)/equivalence_reference.log)
+	$(call synth_reference,$(EQ_DIR)/in/reference.v,$(EQ_DIR)/in/findings.txt,$(LOGS)/$(EQ_NAME)_reference.log)
 	$(PYTHON) scripts/drop_output.py --top $(TOP) --port scan_out $(FLOW_DIR)/3_place.v $(EQ_DIR)/in/netlist.v
 	$(call equivalence_job,$(EQ_DIR),$(SYNTH_DIR)/stages)
-	$(call equivalence,$(EQ_DIR),$(LOGS)/equivalence.log) || { tail -3 $(abspath $(LOGS))/equivalence.log; exit 1; }
-	@tail -1 $(LOGS)/equivalence.log
+	$(call equivalence,$(EQ_DIR),$(LOGS)/$(EQ_NAME).log) || { tail -3 $(abspath $(LOGS))/$(EQ_NAME).log; exit 1; }
+	@tail -1 $(LOGS)/$(EQ_NAME).log
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -763,7 +827,8 @@ reset-check-bad: $(RESET_DIR)/files.f
 
 # Everything that CI runs
 .PHONY: ci
-ci: tools-present model-check eco-model-check metal-model-check function lane-check lane-check-mismatch reset-check reset-check-bad ci-layout three-lane-ci
+ci: tools-present model-check eco-model-check metal-model-check function lane-check lane-check-mismatch reset-check reset-check-bad ci-layout three-lane-ci \
+	b0-ci power-breakdown-bad
 
 # ----------------------------------------------------------------------------
 # Power estimate of a layout stage
@@ -782,6 +847,22 @@ power-estimate:
 	FLOW_CORNERS=slow ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_TABLE=$(REPORTS)/$(ESTIMATE_STAGE).power.tsv \
 	    $(OPENROAD) -threads $(THREADS) flow/power_estimate.tcl > $(LOGS)/$(ESTIMATE_STAGE).power.log 2>&1 || { tail -3 $(LOGS)/$(ESTIMATE_STAGE).power.log; exit 1; }
 	$(PYTHON) scripts/power_breakdown.py $(REPORTS)/$(ESTIMATE_STAGE).power.tsv | tee $(REPORTS)/$(ESTIMATE_STAGE).power.rpt
+
+# The breakdown must refuse a table that it cannot read: here one whose
+# switching power is not a number.
+POWER_BAD_DIR := $(CHECK_DIR)/power_bad
+
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	@mkdir -p $(POWER_BAD_DIR)
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tINVx1_ASAP7_75t_L\t1e-06\tn/a\t1e-09\t1e-06\n' \
+	    > $(POWER_BAD_DIR)/instances.tsv
+	@if $(PYTHON) scripts/power_breakdown.py $(POWER_BAD_DIR)/instances.tsv > $(POWER_BAD_DIR)/breakdown.log 2>&1; then \
+	    echo "FAIL  the power breakdown read a table with a power value that is not a number"; exit 1; fi
+	@grep -q '^FAIL .*is not a number' $(POWER_BAD_DIR)/breakdown.log || \
+	    { echo "FAIL  the bad table failed for another reason"; cat $(POWER_BAD_DIR)/breakdown.log; exit 1; }
+	@cat $(POWER_BAD_DIR)/breakdown.log
+	@echo "PASS  the power breakdown refuses a table that it cannot read"
 
 # ----------------------------------------------------------------------------
 # Views
@@ -846,19 +927,25 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Releases 1.0 to 1.3 are built and proved equal to their releases, the last
-# one made by the metal-only change, which sign-off and the own checks judge,
-# and then the three-lane derivative is built and judged the same way.
-# SIGNOFF_FLAGS=--record writes the run into runs/signoff.csv.
+# Every release is built and proved equal to its fingerprint, and then the
+# newest layout of each product is judged: revision B0 of the block and the
+# three-lane derivative, each by sign-off, the project's own checks and its
+# hand-off views. SIGNOFF_FLAGS=--record writes the runs into
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.2 signoff-1.1
-signoff: release-1.3 $(MACRO_LIBS)
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1
+signoff: release-1.3 release-2.0 release-2.1 $(MACRO_LIBS)
+	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) --no-print-directory signoff-3lane SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# Sign-off of release 1.3, the metal-only change, with its own checks and
+# hand-off views
+signoff-1.3: release-1.3 $(MACRO_LIBS)
 	signoff run $(METAL_SIGNOFF) --out build/signoff/$(basename $(notdir $(METAL_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(call metal_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
 	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad handoff handoff-check \
 	    handoff-check-bad picture)
-	$(MAKE) --no-print-directory signoff-3lane SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # Sign-off of release 1.2 as it was released
 signoff-1.2: release-1.1 spare-final $(MACRO_LIBS)

@@ -565,3 +565,61 @@ and a tie-low cell (``u_axi_regs.u_revision.gen_bit[k].u_high`` and
 ``u_low``). The flow keeps both cells and the bit's net as synthesized,
 so a metal-only change can step the revision by moving the bit's net from
 one cell's output to the other's, with no spare cell.
+
+10. Revision B0
+===============
+
+Revision B0 (``mtf_refit_b0``) is built by the same flow with the level
+settings of ``flow/levels/mtf_refit_b0.tcl`` and its own layout
+constraints (``constraints/mtf_refit_b0.flow.sdc``). It replaces release
+1.3 in the same slot, so its outline and pins are release 1.3's, and the
+rules of sections 1 to 4 give the same macro rows, regions, grid and bump
+lattice on that outline.
+
+10.1 Outline and pins
+---------------------
+
+The floorplan stage reads the die and every signal pin's shape, layer and
+status from release 1.3's final DEF, in place of sizing the core from the
+synthesized cells, and the placement stage leaves the pins where they are.
+The die is 199.098 x 142.560 um with a core of 196.938 x 140.400 um, and
+B0's cells with the macros fill 54.1% of it at the start. Sign-off's frozen
+check holds ports, pin shapes, pin order and outline to release 1.3's
+final DEF, and B0's hand-off LEF is compared with release 1.3's.
+
+10.2 Spare cells
+----------------
+
+The spare groups of section 8.1 are placed by the placement stage after
+legalization, on a 10 um lattice as on the derivative, since B0's logic
+takes the place that release 1.2 gave to spare cells after routing.
+
+10.3 Scan chains
+----------------
+
+The chains are stitched by location after the first placement, as on the
+block, and stitched again after the clock tree by clock gate and leaf net:
+from wherever a chain stands it goes on to the nearest gate's branch, the
+nearest leaf of that branch and the nearest flop on that leaf. Each chain
+keeps its ports at the west edge. Buffers that the first stitch left
+without loads are removed.
+
+10.4 Clock tree, hold and repair
+--------------------------------
+
+The tree keeps the block's settings (section 14 of the specification),
+since runs with smaller and larger clusters, other buffer sets and other
+skew bounds drew more tree power on B0's placement (run r37). Hold is
+repaired with the delay cells HB1xp67 to HB4xp67, which are barred from
+every other use, to a margin of 2 ps at both the tree and the route stage.
+The last repair after routing aims at 30 ps of setup slack, and gives what
+lies above it to power.
+
+``scan_en`` is timed at the tester's budget, 5 ns over ten core clock
+periods, and not at half a core clock period. The port changes only while
+the tester clock runs at 10 ns, and sign-off holds it by case analysis in
+both modes.
+
+As on the derivative, M5 stays off a 0.5 um strip inside each macro's pin
+edge (section 9.3): a via onto a stub bank's pin from there shorted to the
+macro's supply pin on one of B0's layouts.

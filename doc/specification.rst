@@ -724,3 +724,86 @@ least 19 stored station 4 seeds, so that every entry opportunity is taken,
 and it must measure 750 refits per 1000 cycles. At both lane counts the
 testbench counts each crossing's entry opportunities and fails one left
 empty while a seed of its crossing waited.
+
+18. Revision B0
+===============
+
+Revision B0 (``mtf_refit_b0``, release 2.1) is the two-lane block's next
+all-layer layout. It has release 1.3's function, ports, clocks, modes and
+latencies, on release 1.3's outline with its pins, pin order, layers, power
+grid and bump lattice, so that a processor takes either revision in the
+same slot. A step still takes exactly 13 cycles and a lookup exactly 4.
+Its aim is less logic power with the lanes at full rate: at most 28.1 mW at
+SS, 15% below release 1.3's 33.15 mW, with at least 20 ps of setup slack.
+Twelve blocks sit in each processor, so the saving counts twelve times.
+
+18.1 Power at full rate
+-----------------------
+
+Power is sign-off's figure on the final netlist with extracted parasitics,
+at SS, on the workload run from 2,200 to 3,550 ns. In that window every
+stage of both lanes holds a candidate. The logic figure is the total less
+the macros' fixed 48.06 mW. The whole workload run is no measure of
+operation, since its first 2,069 cycles preload the tables with the lanes
+idle.
+
+Release 1.3's power in the window, by kind of cell (run r36), sets the
+plan below. The clock pins of the flip-flops and the data that they hold
+are the design's own, and the lanes are gated by valid already. The cells
+that the layout inserted, hold, repair and tree buffers, draw 11.3 mW, and
+the savings are sought there and in the registers that are clocked while
+their data stand still.
+
+=================== ========= ========= ==================================================
+Kind                Release   Plan      Cause of the saving
+                    1.3 (mW)  (mW)
+=================== ========= ========= ==================================================
+flip-flops          14.09     13.3      word-valid bits of the stub banks gated
+combinational       6.88      6.6       mapping weighted for power
+clock tree          6.84      6.0       no clock behind the gated bits
+hold buffers        2.78      0.5       chains by clock leaf, delay cells, margins
+repair buffers      1.70      1.3       mapping and recovery on slack after routing
+port buffers        0.50      0.5
+clock gates         0.35      0.5       32 gates for the stub banks
+=================== ========= ========= ==================================================
+
+By unit, release 1.3's lanes take 12.77 mW, the pair unit 3.02 mW, the
+crossbar 1.43 mW, the stub banks 1.31 mW and the cells at the top level,
+nearly all inserted by the layout, 12.40 mW.
+
+18.2 Stub banks
+---------------
+
+Each stub bank keeps a word-valid bit for each of its 128 words. The bits
+change only on a write to their word, a clear of their slot or a core
+reset, which at full rate come in about one cycle in ten for a quarter of
+the bank, yet release 1.3 clocks all 1,024 of them in every cycle. In B0
+each quarter of a bank's bits (32 words, four slots) has a clock gate
+whose enable is the core reset, a write into the quarter or a clear of one
+of its slots. The gate's test enable is ``scan_en``, as for every other
+gate. The bits take the same values in every cycle, which the equivalence
+of B0's placed netlist with B0's sources without the gates proves
+(``make b0-gating-equivalence``).
+
+18.3 Scan chains and hold
+-------------------------
+
+Release 1.3 stitched its chains by location, so chain neighbours often sat
+on different leaves of the clock tree, and the skew between them needed
+hold buffers on the shift path. These switch with every functional toggle
+of the flop before them. B0 stitches its chains again after the tree: from
+wherever a chain stands it goes on to the nearest clock gate's branch, the
+nearest leaf of that branch and the nearest flop on that leaf. A shift
+path between flops of one leaf sees no skew and needs no buffer. Hold is
+repaired with the library's delay cells, which give a buffer's delay for
+less input capacitance, and to a margin of 2 ps, which sign-off's
+extraction holds at the fast corner.
+
+18.4 Scan enable
+----------------
+
+``scan_en`` changes only while the tester clock runs at 10 ns: the chip
+holds it low in func, and sign-off holds it by case analysis in both
+modes. B0's layout constraints give it half the tester period, 5 ns, as a
+multicycle of ten core clock periods from the port, in place of half a
+core clock period. Its tree is then built for fanout and slew only.

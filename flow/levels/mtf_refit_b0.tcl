@@ -24,6 +24,10 @@ set hold(delay_cells)          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 set cts(hold_margin)           2        ;# ps
 set route(hold_margin)         2        ;# ps
 
+# A skew bound of 60 ps lets the tree drop buffers that only balanced
+# branches, for a few more hold cells.
+set cts(max_skew)              60       ;# ps
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
