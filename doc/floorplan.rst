@@ -604,6 +604,12 @@ nearest leaf of that branch and the nearest flop on that leaf. Each chain
 keeps its ports at the west edge. Buffers that the first stitch left
 without loads are removed.
 
+Synthesis adds clock gates of its own where it weighs power (specification,
+section 18.5), and ties their test enable low. The scan swap connects it
+to ``scan_en``, as for the gates of the RTL, so that every flop behind them
+shifts. Before that, 6 of B0's 24 chains failed the project's scan shift
+check (run r38).
+
 10.4 Clock tree, hold and repair
 --------------------------------
 

@@ -57,7 +57,32 @@ foreach inst [$block getInsts] {
 if {[llength $left]} {
     error "flops without a scan twin: [lrange $left 0 9]"
 }
+
+# Clock gates that synthesis adds come with the test enable tied low, which
+# would stop their flops' clocks while the chains shift. Their test enable
+# is scan_en, as for the gates of the RTL.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq $scan_enable} continue
+    set driver ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+    }
+    if {$net ne "NULL" && ($driver eq "" || ![string match TIELO* [$driver getName]])} {
+        error "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+    }
+    $test connect $scan_enable
+    incr opened
+}
 global_connect
+puts "Scan swap: $opened clock gates of synthesis opened by scan_en"
 puts "Scan swap: $swapped flops now scan flops"
 
 write_stage 2_3_scan_swap
