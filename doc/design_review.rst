@@ -517,8 +517,9 @@ review of release 2.0, found the cases below.
      - ``make release-2.1`` and ``make signoff`` rebuild release 1.3 first,
        and B0's abstract is compared with release 1.3's, built in the same
        run.
-     - the clean ``make signoff`` (run r39), and ``make b0-lef`` with
-       ``make b0-lef-bad`` (the clock pin moved by one track)
+     - ``make release-2.1`` in run r38, and ``make b0-lef`` with ``make
+       b0-lef-bad`` (the clock pin moved by one track); the clean ``make
+       signoff`` (run r39) is still to be made
    * - CR-12
      - Chains stitched by location join neighbours on different clock
        branches, whose skew then needs hold buffers on the shift paths, and
@@ -528,14 +529,15 @@ review of release 2.0, found the cases below.
        net, each next flop the nearest one on the same leaf. Hold is
        repaired on extracted wires and must still meet at FF.
      - run r37 (hold buffers on shift paths from 5,463 in release 1.3 to
-       about 100) and hold at FF in B0's sign-off (run r38)
+       174 in B0's released layout) and hold at FF in B0's sign-off (run
+       r38, +7.2 ps)
    * - R21-1
      - The clean run of release 2.0 ended before the derivative's hand-off
        views were written, so no complete clean run of that release exists.
      - medium
      - The clean run of release 2.1 is started early in a session and
        recorded whole, every part of ``make signoff`` included.
-     - run r39
+     - open: run r39 has not been made (README, section 5)
    * - R21-2
      - The README's table of the derivative cited run r35 for testbench
        figures that run r35's record gives as run r34's.

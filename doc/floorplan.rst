@@ -587,14 +587,27 @@ B0's cells with the macros fill 54.1% of it at the start. Sign-off's frozen
 check holds ports, pin shapes, pin order and outline to release 1.3's
 final DEF, and B0's hand-off LEF is compared with release 1.3's.
 
-10.2 Spare cells
+10.2 Placement
+--------------
+
+The placement aims at a density of 0.78 in place of the block's 0.62. The
+cells then sit closer, the clock tree needed 1,005 buffers in place of
+1,359, and the nets that switch with the data are shorter, for about 0.9
+mW of B0's saving (run r37). The layout routed with no marker and met
+setup by 60.6 ps.
+
+10.3 Spare cells
 ----------------
 
 The spare groups of section 8.1 are placed by the placement stage after
-legalization, on a 10 um lattice as on the derivative, since B0's logic
-takes the place that release 1.2 gave to spare cells after routing.
+legalization, on a 10 um lattice as on the derivative: 94 groups, 1,128
+cells and 124.7 um2, 1.4% of the cell area. The hold cells that the route
+stage adds for the north edge's output ports, at x = 173 to 179 um and
+y = 139 to 141 um, came after the groups and lie up to 38.3 um from a
+whole group, beyond the reach of 30.4 um (run r38). A cover group for
+those ports' cells needs another layout.
 
-10.3 Scan chains
+10.4 Scan chains
 ----------------
 
 The chains are stitched by location after the first placement, as on the
@@ -610,12 +623,14 @@ to ``scan_en``, as for the gates of the RTL, so that every flop behind them
 shifts. Before that, 6 of B0's 24 chains failed the project's scan shift
 check (run r38).
 
-10.4 Clock tree, hold and repair
+10.5 Clock tree, hold and repair
 --------------------------------
 
-The tree keeps the block's settings (section 14 of the specification),
-since runs with smaller and larger clusters, other buffer sets and other
-skew bounds drew more tree power on B0's placement (run r37). Hold is
+The tree keeps the block's clusters and buffers (section 14 of the
+specification), since runs with smaller and larger clusters and other
+buffer sets drew more tree power on B0's placement, and its skew bound is
+60 ps in place of 25, which spared tree buffers for a few hold cells (run
+r37). Hold is
 repaired with the delay cells HB1xp67 to HB4xp67, which are barred from
 every other use, to a margin of 2 ps at both the tree and the route stage.
 The last repair after routing aims at 30 ps of setup slack, and gives what

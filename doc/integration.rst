@@ -115,9 +115,13 @@ Lattice         Bumps a rail   Current a bump    Worst drop         Run
 20 um           35             3.0 mA mean       0.94% (6.0 mV)     r15
 =============== ============== ================= ================== ==========
 
-The chip's bumps and package must carry the 10.6 mA mean of each bump at
-the 40 um lattice. The worst drop at both lattices lies on VSS at the
-south-west stub banks.
+These figures are averages over the whole workload run, half of whose
+cycles preload the tables with the lanes idle. With the lanes at full
+rate, as the specification takes the block, release 1.3 draws 81.20 mW,
+about 129 mA or 12.9 mA a bump, and its worst static drop at the 40 um
+lattice is 2.50% (15.7 mV) on VSS, under the limit of 3% (run r36). The
+chip's bumps and package must carry that full-rate current. The worst drop
+at both lattices lies on VSS at the south-west stub banks.
 
 The block routes its signals on M2 to M7, and its abstract obstructs M1 to
 M7 over the whole outline. M8 and M9 carry the supply alone, as 2.0 um straps
@@ -273,10 +277,12 @@ pin.
 The supply follows section 6 on the derivative's own die: the same 40 um
 bump lattice from the die's lower left corner, with 10 bumps a rail, whose
 feed points ``make three-lane-bumps`` writes from the derivative's grid.
-Power at SS on the workload is 70.5 mW, of which 48.0 mW are the 16 macros
-at the specified 3 mW each, so the supply current is about 112 mA, about
-11.2 mA a bump. The worst static drop is 2.31% (14.6 mV) at that lattice
-(run r34). The macro figures are estimates (section 6).
+Power at SS on the whole workload run is 70.5 mW, of which 48.0 mW are the
+16 macros at the specified 3 mW each, and the worst static drop is 2.31%
+(14.6 mV) at that lattice (run r34). With the lanes at full rate the
+derivative draws 89.90 mW, about 143 mA or 14.3 mA a bump, and its worst
+drop is 2.57% (16.2 mV) on VSS, under the limit of 3% (run r36). The macro
+figures are estimates (section 6).
 
 9.3 STATUS and revision
 -----------------------
@@ -297,3 +303,63 @@ metal-only change steps the revision by moving each bit's net from the
 output of one cell to the other's, in the signal layers beside the cells,
 with no spare cell and no change to the base layers. The derivative's spare groups
 serve a logic fix as the block's do (section 8).
+
+10. Revision B0
+===============
+
+Revision B0 (release 2.1) replaces release 1.3 in the same slot. Its
+outline, pins, pin order, layers, supply straps and bump lattice are
+release 1.3's: sign-off's frozen check holds ports, pin shapes, pin order
+and outline to release 1.3's final layout, and its hand-off LEF has the
+same size, pins and covered layers (``make b0-lef``). Its function is
+release 1.3's, and it is one all-layer layout with spare groups of its own
+(floorplan note, section 10). The chip team changes the views and nothing
+else. What differs is listed below.
+
+10.1 Power
+----------
+
+The block draws less at full rate, with the lanes busy, which is where the
+supply and the drop are judged.
+
+=============================== ================= =================
+Power at SS                     Release 1.3       B0
+=============================== ================= =================
+full rate, logic                33.15 mW (r36)    27.33 mW (r38)
+full rate, with the macros      81.20 mW (r36)    75.44 mW (r38)
+whole workload run, logic       18.71 mW (r35)    14.85 mW (r38)
+static drop at full rate, VSS   2.50% (r36)       2.39% (r38)
+static drop at full rate, VDD   1.83% (r36)       1.77% (r38)
+=============================== ================= =================
+
+Twelve blocks in a processor draw about 71 mW less at full rate. The
+supply current at full rate is about 120 mA, 12 mA a bump of each rail. The
+macros' share is their specified 3 mW each, so all totals are estimates.
+
+10.2 STATUS
+-----------
+
+STATUS[11:8] reads 2 (*mtf_refit interface*, section 3.2). The bits are
+built as on the derivative, each from one of a tie-high and a tie-low cell
+that both stay in the layout, so that a metal-only change of B0 can step
+the revision again.
+
+10.3 Timing views
+-----------------
+
+B0's clock trees are shorter than release 1.3's, so the chip must balance
+its trees to B0's insertion delays, which its Liberty views carry. The mean
+arrivals at the registers are given below, B0's from its sign-off (run
+r38) and release 1.3's as in section 2.
+
+=========== ============= ============= ============= =============
+Clock       Release 1.3   Release 1.3   B0, SS        B0, FF
+            SS            FF
+=========== ============= ============= ============= =============
+``clk``     276.8 ps      165.6 ps      243.2 ps      146.4 ps
+``axi_clk`` 279.3 ps      163.3 ps      256.7 ps      150.4 ps
+=========== ============= ============= ============= =============
+
+The clock and port budgets of sections 1 to 5 are unchanged, and
+``make handoff-b0`` builds the views (GDS, netlist, LEF, Liberty at SS and
+FF, SPEF, SDC and the pin-order file) under ``build/b0/handoff``.

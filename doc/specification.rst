@@ -754,22 +754,43 @@ that the layout inserted, hold, repair and tree buffers, draw 11.3 mW, and
 the savings are sought there and in the registers that are clocked while
 their data stand still.
 
-=================== ========= ========= ==================================================
-Kind                Release   Plan      Cause of the saving
+=================== ========= ========= ========= ==========================================
+Kind                Release   Plan      B0 (mW)   Cause of the saving
                     1.3 (mW)  (mW)
-=================== ========= ========= ==================================================
-flip-flops          14.09     13.3      word-valid bits of the stub banks gated
-combinational       6.88      6.6       mapping weighted for power
-clock tree          6.84      6.0       no clock behind the gated bits
-hold buffers        2.78      0.5       chains by clock leaf, delay cells, margins
-repair buffers      1.70      1.3       mapping and recovery on slack after routing
-port buffers        0.50      0.5
-clock gates         0.35      0.5       32 gates for the stub banks
-=================== ========= ========= ==================================================
+=================== ========= ========= ========= ==========================================
+flip-flops          14.09     13.3      13.28     word-valid bits of the stub banks gated
+combinational       6.88      6.6       6.45      mapping weighed for power, denser placement
+clock tree          6.84      6.0       5.15      no clock behind the gated bits, denser
+                                                  placement, skew bound of 60 ps
+hold buffers        2.78      0.5       0.42      chains by clock leaf, delay cells, margins
+repair buffers      1.70      1.3       1.04      mapping, denser placement
+port buffers        0.50      0.5       0.50
+clock gates         0.35      0.5       0.49      32 gates for the stub banks, 17 from
+                                                  synthesis
+total               33.15     28.1      27.33
+=================== ========= ========= ========= ==========================================
 
-By unit, release 1.3's lanes take 12.77 mW, the pair unit 3.02 mW, the
-crossbar 1.43 mW, the stub banks 1.31 mW and the cells at the top level,
-nearly all inserted by the layout, 12.40 mW.
+B0's figures are from its sign-off (run r38), and run r37 records each
+attempt on the way.
+
+The same budget by unit is given below. The top level holds the cells
+that the layout inserts (tree, hold, repair and port buffers), so most of
+the saving falls there.
+
+=================== ========= ========= =========
+Unit                Release   Plan      B0 (mW)
+                    1.3 (mW)  (mW)
+=================== ========= ========= =========
+lanes               12.77     12.6      12.61
+pair unit           3.02      3.0       3.00
+lookup crossbar     1.43      1.4       1.35
+stub banks          1.31      0.5       0.49
+stub ingest         0.95      0.95      0.98
+exchange receiver   0.55      0.55      0.57
+seed scheduler      0.67      0.65      0.64
+other units         0.04      0.04      0.04
+top level           12.40     8.5       7.65
+=================== ========= ========= =========
 
 18.2 Stub banks
 ---------------
@@ -807,3 +828,14 @@ holds it low in func, and sign-off holds it by case analysis in both
 modes. B0's layout constraints give it half the tester period, 5 ns, as a
 multicycle of ten core clock periods from the port, in place of half a
 core clock period. Its tree is then built for fanout and slew only.
+
+18.5 Synthesis and placement
+----------------------------
+
+B0's synthesis weighs 1% of power as 2% of area, on the activity of the
+workload run's ports, which the four-state simulator dumps from B0's own
+bench. The weight maps the logic for less switching and gates 147 more
+register bits behind 17 clock gates, and larger weights gave more power
+(run r37). The placement aims at a density of 0.78 in place of the block's
+0.62, which shortens the clock tree's wires and the nets that switch with
+the data.

@@ -21,7 +21,11 @@ From r29 on the runs are of the three-lane derivative, with ``LANES`` at
 3, whose spare cells are left out of the area column too; the timing of
 r31, r32, r34 and r35 is sign-off's, and r32 and r35 also rebuilt release
 1.3 (+53.80 ps). From r33 on the derivative's route stage ends with a repair that aims
-at 50 ps of setup slack.
+at 50 ps of setup slack. r36 measured the power of releases 1.3 and 2.0
+with the lanes at full rate, and from r37 on the runs are of revision B0,
+a new layout of release 1.3's function on its outline, whose figures are
+sign-off's (r37 gives its attempt A7, the layout before the fix of
+r38), with the spare cells in the area column.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
@@ -65,6 +69,9 @@ Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   
 ``r33_routed_spread``          GDS            +50.1      0          +11.8       0          0       11,801
 ``r34_three_lane_release``     sign-off       +56.22     0          +11.32      0          0       11,822
 ``r35_clean_rebuild``          sign-off       +56.22     0          +11.32      0          0       11,822
+``r36_full_rate_power``        sign-off items n/a        n/a        n/a         n/a        n/a     n/a
+``r37_b0_power``               sign-off items +37.7      0          +6.5        0          0       9,024
+``r38_b0_release``             sign-off       +60.56     0          +7.17       0          0       9,076
 ============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
