@@ -472,7 +472,15 @@ foreach problem [lrange $problems 0 9] {
 # The level's sign-off settings feed each rail at the bump sites over its
 # own die, and each point must lie on a strap of its own net.
 set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "mtf_refit"}]
-set toml [file join $root signoff $level.power.toml]
+# The feed points are those that the level's sign-off configuration
+# includes, which a drop-in layout shares with the layout that it replaces.
+set channel [open [file join $root signoff $level.toml]]
+set configuration [read $channel]
+close $channel
+if {![regexp {"(signoff/[^"]*\.power\.toml)"} $configuration -> toml]} {
+    error "signoff/$level.toml includes no power feed points"
+}
+set toml [file join $root $toml]
 set channel [open $toml]
 set text [read $channel]
 close $channel
