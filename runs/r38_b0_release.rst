@@ -77,7 +77,49 @@ stock blocks do not also show, and the router's checker found none.
 4. Own checks and hand-off views
 --------------------------------
 
-@CHECKS@
+``make b0-checks`` on the released layout, each check with its bad input
+in the same run:
+
+=============================== ==================================================== ===========
+Check                           Result                                               Bad input
+=============================== ==================================================== ===========
+cases against release 1.3's     11 folders, 62 files, 844,416 words equal but for    fails
+                                14 STATUS reads stepped from revision 1 to 2
+abstract against release 1.3's  size 199.098 x 142.56 um, 682 pins and the covered   fails
+                                layers equal
+scan shift                      24 chains, 12,555 flops, 797 cycles shifted          fails
+SLVT share                      2.30% placed, 2.36% routed (limit 25%)               fails
+clock skew                      pass at both corners; 20.1 ps at the registers at    fails
+                                FF, port registers within 9 ps of the mean
+spare cells                     FAIL: 36 cells beyond the 30.4 um reach (worst       fails
+                                38.3 um), every other item passed
+routed floorplan                FAIL: 84 passed, 1 failed (scan chain 9, see below)  (shared)
+lookup slack table              every lane, bank and corner timed, no exception;     fails
+                                worst lookup setup 197.8 ps at SS, hold 14.5 ps at
+                                FF (``doc/lookup_slack_b0.rst``)
+lane check, RTL                 13 and 4 cycles for every lane and bank; lane count  fails
+                                and STATUS field equal to the level's 2
+lane check, routed netlist      13 and 4 cycles for every lane and bank, 899         fails
+                                seeds and tracks
+=============================== ==================================================== ===========
+
+The routed floorplan check traces each chain through buffers and
+inverters alone. Chain 9 ends at ``u_pair_unit.track_phi0[12]``, whose
+scan output the timing repair moved behind that flop's functional inverter
+and an inverting repair cell, so the trace forks there, though the chain
+shifts in the scan simulation with the right parity. It is listed as a
+miss, and the chain's end wants its own net again in the next layout. The
+check read the feed points of the level's sign-off configuration for the
+first time (``scripts/check_floorplan.tcl``), since B0 shares release
+1.3's; all 60 lie on their own straps.
+
+The spare check's miss is listed in the README as open: the route stage
+adds hold cells for the north edge's output ports after the groups are
+placed, and 36 of them lie beyond the reach. ``make b0-gating-equivalence``
+proved B0's placed netlist equal to its sources without the stub banks'
+clock gates (eqcheck: EQUIVALENT); no bad input was run for it.
+
+``make handoff-b0``: @HANDOFF@
 
 5. Power beside release 1.3
 ---------------------------
@@ -85,7 +127,41 @@ stock blocks do not also show, and the router's checker found none.
 Both in the locked window (2,200 to 3,550 ns) at SS, release 1.3's from run
 r36, by kind of cell and by unit, and over the whole workload run.
 
-@POWER@
+=============================== =============== ========== =============== ==========
+Kind                            Release 1.3                B0
+                                cells           mW         cells           mW
+=============================== =============== ========== =============== ==========
+flip-flops                      12,638          14.09      12,649          13.28
+combinational logic             33,059          6.88       35,352          6.45
+clock tree buffers              1,390           6.84       1,005           5.15
+hold buffers                    13,919          2.78       4,345           0.42
+repair buffers                  3,222           1.70       2,272           1.04
+port buffers                    553             0.50       556             0.50
+clock gates                     88              0.35       137             0.49
+total logic                                     33.15                      27.33
+=============================== =============== ========== =============== ==========
+
+=============================== =============== ===============
+Unit                            Release 1.3     B0
+                                (mW)            (mW)
+=============================== =============== ===============
+lanes                           12.77           12.61
+pair unit                       3.02            3.00
+lookup crossbar                 1.43            1.35
+stub banks                      1.31            0.49
+stub ingest                     0.95            0.98
+exchange receiver               0.55            0.57
+seed scheduler                  0.67            0.64
+register file and table banks   0.04            0.04
+top level                       12.40           7.65
+=============================== =============== ===============
+
+Over the whole workload run, release 1.3 draws 66.73 mW with 18.71 mW of
+logic (run r35), and B0 62.89 mW with 14.85 mW of logic
+(``signoff/mtf_refit_b0_whole_run.toml``). The combinational cells grew
+by 2,300, from the clock gates and mapping of synthesis's power weight,
+and still draw less. The clock gates' row holds the 32 gates of the stub
+banks and 17 from synthesis.
 
 6. Not checked here
 -------------------
