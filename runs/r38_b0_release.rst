@@ -119,7 +119,16 @@ placed, and 36 of them lie beyond the reach. ``make b0-gating-equivalence``
 proved B0's placed netlist equal to its sources without the stub banks'
 clock gates (eqcheck: EQUIVALENT); no bad input was run for it.
 
-``make handoff-b0``: @HANDOFF@
+``make handoff-b0`` built the GDS, netlist, LEF, Liberty at SS and FF
+(one corner a session), SPEF, SDC and the pin-order file under
+``build/b0/handoff``, and its checks passed with their bad inputs failing::
+
+   SDC CHECK PASS: build/b0/handoff/mtf_refit.sdc
+   LEF CHECK PASS: 12 rules
+   LIBERTY CHECK PASS SS: 28 port checks within 5 ps
+   LIBERTY CHECK PASS FF: 28 port checks within 5 ps
+   HANDOFF CHECK PASS
+   PASS  the hand-off checks reject the slow view as the fast one, the bad SDC and both bad LEFs
 
 5. Power beside release 1.3
 ---------------------------
