@@ -633,6 +633,24 @@ b0-gating-equivalence: b0-place
 	! grep -q u_valid_gate $(B0_UNGATED)/rtl/stub_bank.sv
 	$(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_UNGATED)/%,$(B0_RTL))" EQ_NAME=gating_equivalence)
 
+# A reference whose word-valid bits ignore a slot's clear must be refused:
+# the proof must end with not equivalent (exit 1), not with no answer.
+B0_UNGATED_BAD := $(B0_DIR)/ungated_bad
+
+.PHONY: b0-gating-equivalence-bad
+b0-gating-equivalence-bad: b0-place
+	rm -rf $(B0_UNGATED_BAD) && mkdir -p $(B0_UNGATED_BAD) && cp -r $(B0_SRC)/rtl $(B0_UNGATED_BAD)/
+	patch -s -R -p1 -d $(B0_UNGATED_BAD) < b0/stub_valid_gates.patch
+	$(PYTHON) -c 'import sys; path = sys.argv[1]; text = open(path).read(); old = "end else if (clear_en && clear_slot == 4'"'"'(word >> 3)) begin"; assert text.count(old) == 1, "no clear of the word-valid bits"; open(path, "w").write(text.replace(old, "end else if (1'"'"'b0) begin"))' \
+	    $(B0_UNGATED_BAD)/rtl/stub_bank.sv
+	@if $(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_UNGATED_BAD)/%,$(B0_RTL))" EQ_NAME=gating_equivalence_bad) \
+	    > $(B0_UNGATED_BAD)/make.log 2>&1; then \
+	    echo "FAIL  the gating proof passed a reference without the word-valid clear"; exit 1; fi
+	@grep 'Verdict' $(B0_FLOW)/logs/gating_equivalence_bad.log | cut -c1-160
+	@grep -q 'Verdict: NOT EQUIVALENT (exit 1)' $(B0_FLOW)/logs/gating_equivalence_bad.log || \
+	    { echo "FAIL  the gating proof gave no answer of not equivalent"; exit 1; }
+	@echo "PASS  the gating proof refuses a reference without the word-valid clear"
+
 # B0's share of CI: its sources, their cases against release 1.3's, and
 # lock, design and bench. The layout needs release 1.3's, which CI does not
 # build.
@@ -659,7 +677,9 @@ signoff-b0: release-2.1 $(MACRO_LIBS)
 
 b0-checks: b0-final
 	$(MAKE) --no-print-directory b0-cases b0-cases-bad b0-lef b0-lef-bad
-	$(call b0_make,own-checks spare-check spare-check-bad check-floorplan-routed lookup-slack lookup-slack-bad \
+	$(MAKE) --no-print-directory b0-gating-equivalence b0-gating-equivalence-bad
+	$(call b0_make,own-checks spare-check spare-check-bad check-floorplan-routed check-floorplan-routed-bad check-floorplan-bad \
+	    lookup-slack lookup-slack-bad \
 	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad picture)
 
 handoff-b0: b0-final
@@ -708,6 +728,23 @@ check-floorplan-routed: $(FLOW_DIR)/6_final.def
 	CHECK_SCOPE=placed CHECK_DEF=$< \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/check_floorplan_routed.rpt
 	@grep -q ' 0 failed$$' $(REPORTS)/check_floorplan_routed.rpt
+
+# The routed check must reject a copy of the layout whose ports scan_out[9]
+# and scan_out[10] take each other's drivers, on those two chains alone.
+ROUTED_BAD := $(REPORTS)/check_floorplan_routed_bad
+
+.PHONY: check-floorplan-routed-bad
+check-floorplan-routed-bad: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(ROUTED_BAD)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); line = re.compile(r"^(    - scan_out\[(9|10)\] \( PIN scan_out\[\2\] \) )(\(.*)$$", re.M); found = list(line.finditer(text)); assert len(found) == 2, "the nets of scan_out[9] and [10] not found once each"; a, b = found; sys.stdout.write(text[:a.start()] + a.group(1) + b.group(3) + text[a.end():b.start()] + b.group(1) + a.group(3) + text[b.end():])' \
+	    $< > $(ROUTED_BAD)/swapped.def
+	@if CHECK_SCOPE=placed CHECK_DEF=$(ROUTED_BAD)/swapped.def $(OPENROAD) scripts/check_floorplan.tcl > $(ROUTED_BAD)/check.log 2>&1; then \
+	    echo "FAIL  the routed floorplan check passed chains 9 and 10 with swapped ends"; exit 1; fi
+	@grep -v '^\[INFO' $(ROUTED_BAD)/check.log > $(ROUTED_BAD)/check.rpt
+	@grep '^FAIL' $(ROUTED_BAD)/check.rpt
+	@grep -q '^FAIL  scan chain 9:' $(ROUTED_BAD)/check.rpt && grep -q '^FAIL  scan chain 10:' $(ROUTED_BAD)/check.rpt && \
+	    grep -q ' 2 failed$$' $(ROUTED_BAD)/check.rpt || { echo "FAIL  the swapped chain ends were not found as two failed chains"; exit 1; }
+	@echo "PASS  the routed floorplan check rejects chains 9 and 10 with swapped ends"
 
 # The check must reject a known bad floorplan on the rules it breaks.
 BAD_CASE := tests/cases/floorplan_bad/bad.def

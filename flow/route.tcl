@@ -70,7 +70,10 @@ global_route -start_incremental
 repair_hold $route(hold_margin)
 repair_timing -setup -setup_margin $route(final_setup_margin)
 if {$route(recover_power)} {
+    # Recovery sizes cells down on setup slack alone, which can take back
+    # hold that the repair above gave, so hold is repaired after it again.
     repair_timing -recover_power 100 -setup_margin $route(final_setup_margin)
+    repair_hold $route(hold_margin)
 }
 detailed_placement
 check_placement

@@ -109,6 +109,7 @@ set spare(reach)               30.4     ;# um from any logic cell to every cell 
 set spare(step)                11.0     ;# um, lattice step
 set spare(likely)              {gen_lane* u_lookup_xbar.* u_seed_sched.* u_axi_regs.* u_pair_unit.*}
 set spare(at_placement)        0        ;# 1: groups placed by the placement stage
+set spare(port_points)         0        ;# 1: the rows beside each signal pin are covered too
 
 # ----------------------------------------------------------------------------
 # Level

@@ -319,6 +319,26 @@ proc farthest {x y box} {
     return [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
 }
 
+# The hold and repair stages put the port nets' buffers beside the pins,
+# after the groups are placed, where the placed cells may leave no logic.
+# With port points set, the row point nearest each signal pin is covered as
+# a logic cell would be.
+set port_points {}
+if {$spare(port_points)} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set bpin [lindex [$bterm getBPins] 0]
+        if {$bpin eq ""} continue
+        set box [lindex [$bpin getBoxes] 0]
+        set point [in_rows [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [dbu 100]]
+        if {$point ne ""} {
+            lappend port_points [concat $bterm $point]
+        }
+    }
+    puts "Spares: [llength $port_points] port points"
+}
+
 # Boxes are binned by the reach, so that a cell looks only at its own bin.
 proc uncovered {} {
     set bins [dict create]
@@ -346,6 +366,21 @@ proc uncovered {} {
         }
         if {!$covered} {
             lappend missed [list $inst $x $y]
+        }
+    }
+    foreach point $::port_points {
+        lassign $point bterm x y
+        set covered 0
+        set bin [list [expr {$x / $::reach}] [expr {$y / $::reach}]]
+        set boxes [expr {[dict exists $bins $bin] ? [dict get $bins $bin] : {}}]
+        foreach box $boxes {
+            if {[farthest $x $y $box] <= $::reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend missed [list $bterm $x $y]
         }
     }
     return $missed

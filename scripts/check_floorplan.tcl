@@ -377,7 +377,8 @@ proc clock_port {iterm} {
 }
 
 # Next stage of a chain: scan inputs or the scan output reached from a net
-# through buffers and inverters alone.
+# through buffers and inverters alone, the clock-type ones included, which
+# the repair may use on any net.
 proc chain_loads {net} {
     set found {}
     set queue [list $net]
@@ -395,7 +396,7 @@ proc chain_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend found $iterm
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]

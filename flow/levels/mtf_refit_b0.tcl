@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set spare(at_placement)        1
 set spare(step)                10.0     ;# um, keeps the spares over 1% of the cell area
+set spare(port_points)         1        ;# hold cells of the port nets come after the groups
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -30,7 +31,9 @@ set scan(order_by_leaf)        1
 # below sign-off's at the fast corner.
 set hold(delay_cells)          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts(hold_margin)           2        ;# ps
-set route(hold_margin)         2        ;# ps
+# After routing the margin is 5 ps: on a crossing path into a gain bank's
+# write data the flow read 2.3 ps more hold slack than sign-off does.
+set route(hold_margin)         5        ;# ps
 
 # A skew bound of 60 ps lets the tree drop buffers that only balanced
 # branches, for a few more hold cells.
