@@ -29,19 +29,19 @@ mtf_refit_3lane,timed_endpoints,63772
 mtf_refit_3lane,wire_length_um,517608
 mtf_refit_b0,bench_cycles,4004
 mtf_refit_b0,bench_refits_per_kcycle,500
-mtf_refit_b0,cell_area_um2,9075.63
+mtf_refit_b0,cell_area_um2,9062.97
 mtf_refit_b0,core_area_um2,27650.1
 mtf_refit_b0,die_area_um2,28383.4
 mtf_refit_b0,excepted_endpoints,0
 mtf_refit_b0,exceptions,2
-mtf_refit_b0,hold_slack_ns,0.007172
-mtf_refit_b0,logic_power_mw,27.3345
+mtf_refit_b0,hold_slack_ns,0.008296
+mtf_refit_b0,logic_power_mw,27.2289
 mtf_refit_b0,period_ns,1
-mtf_refit_b0,power_mw,75.4358
-mtf_refit_b0,setup_slack_ns,0.06056
+mtf_refit_b0,power_mw,75.3319
+mtf_refit_b0,setup_slack_ns,0.038091
 mtf_refit_b0,synth_cells,48235
 mtf_refit_b0,timed_endpoints,53906
-mtf_refit_b0,wire_length_um,411832
+mtf_refit_b0,wire_length_um,412062
 mtf_refit_eco,bench_cycles,4004
 mtf_refit_eco,bench_refits_per_kcycle,500
 mtf_refit_eco,cell_area_um2,9728.39
