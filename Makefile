@@ -623,7 +623,11 @@ b0-lef-bad: b0-lef
 	@echo "PASS  the abstract comparison rejects a clock pin moved by one track"
 
 # The clock gates of the stub banks' word-valid bits change no function:
-# B0's placed netlist is proved equal to B0's sources without them.
+# B0's placed netlist is proved equal to B0's sources without them. The
+# proof is no evidence as it stands: guided by the synthesis stages of B0's
+# own sources, eqcheck also passes each bad reference below, so these two
+# targets stay out of the release's checks, and the bad one is a listed
+# miss (README, section 8).
 B0_UNGATED := $(B0_DIR)/ungated
 
 .PHONY: b0-gating-equivalence
@@ -633,23 +637,25 @@ b0-gating-equivalence: b0-place
 	! grep -q u_valid_gate $(B0_UNGATED)/rtl/stub_bank.sv
 	$(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_UNGATED)/%,$(B0_RTL))" EQ_NAME=gating_equivalence)
 
-# A reference whose word-valid bits ignore a slot's clear must be refused:
-# the proof must end with not equivalent (exit 1), not with no answer.
-B0_UNGATED_BAD := $(B0_DIR)/ungated_bad
+# Bad references, each the ungated sources with one fault of
+# scripts/stub_bank_mutant.py, must be refused: the proof must end with not
+# equivalent (exit 1), not with no answer. Run with make -k to see each.
+B0_GATING_MUTANTS := no_clear no_quarter0_write no_read_data
 
 .PHONY: b0-gating-equivalence-bad
-b0-gating-equivalence-bad: b0-place
-	rm -rf $(B0_UNGATED_BAD) && mkdir -p $(B0_UNGATED_BAD) && cp -r $(B0_SRC)/rtl $(B0_UNGATED_BAD)/
-	patch -s -R -p1 -d $(B0_UNGATED_BAD) < b0/stub_valid_gates.patch
-	$(PYTHON) -c 'import sys; path = sys.argv[1]; text = open(path).read(); old = "end else if (clear_en && clear_slot == 4'"'"'(word >> 3)) begin"; assert text.count(old) == 1, "no clear of the word-valid bits"; open(path, "w").write(text.replace(old, "end else if (1'"'"'b0) begin"))' \
-	    $(B0_UNGATED_BAD)/rtl/stub_bank.sv
-	@if $(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_UNGATED_BAD)/%,$(B0_RTL))" EQ_NAME=gating_equivalence_bad) \
-	    > $(B0_UNGATED_BAD)/make.log 2>&1; then \
-	    echo "FAIL  the gating proof passed a reference without the word-valid clear"; exit 1; fi
-	@grep 'Verdict' $(B0_FLOW)/logs/gating_equivalence_bad.log | cut -c1-160
-	@grep -q 'Verdict: NOT EQUIVALENT (exit 1)' $(B0_FLOW)/logs/gating_equivalence_bad.log || \
-	    { echo "FAIL  the gating proof gave no answer of not equivalent"; exit 1; }
-	@echo "PASS  the gating proof refuses a reference without the word-valid clear"
+b0-gating-equivalence-bad: $(addprefix b0-gating-bad-,$(B0_GATING_MUTANTS))
+
+b0-gating-bad-%: b0-place
+	rm -rf $(B0_DIR)/ungated_$* && mkdir -p $(B0_DIR)/ungated_$* && cp -r $(B0_SRC)/rtl $(B0_DIR)/ungated_$*/
+	patch -s -R -p1 -d $(B0_DIR)/ungated_$* < b0/stub_valid_gates.patch
+	$(PYTHON) scripts/stub_bank_mutant.py $* $(B0_DIR)/ungated_$*/rtl/stub_bank.sv
+	@if $(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_DIR)/ungated_$*/%,$(B0_RTL))" EQ_NAME=gating_bad_$*) \
+	    > $(B0_DIR)/ungated_$*/make.log 2>&1; then \
+	    echo "FAIL  the gating proof passed the reference with fault $*"; exit 1; fi
+	@grep 'Verdict' $(B0_FLOW)/logs/gating_bad_$*.log | cut -c1-160
+	@grep -q 'Verdict: NOT EQUIVALENT' $(B0_FLOW)/logs/gating_bad_$*.log || \
+	    { echo "FAIL  the gating proof gave no answer of not equivalent for fault $*"; exit 1; }
+	@echo "PASS  the gating proof refuses the reference with fault $*"
 
 # B0's share of CI: its sources, their cases against release 1.3's, and
 # lock, design and bench. The layout needs release 1.3's, which CI does not
@@ -677,7 +683,6 @@ signoff-b0: release-2.1 $(MACRO_LIBS)
 
 b0-checks: b0-final
 	$(MAKE) --no-print-directory b0-cases b0-cases-bad b0-lef b0-lef-bad
-	$(MAKE) --no-print-directory b0-gating-equivalence b0-gating-equivalence-bad
 	$(call b0_make,own-checks spare-check spare-check-bad check-floorplan-routed check-floorplan-routed-bad check-floorplan-bad \
 	    lookup-slack lookup-slack-bad \
 	    lane-check lane-check-bad lane-check-mismatch lane-check-netlist lane-check-netlist-bad picture)
