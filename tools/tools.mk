@@ -40,6 +40,12 @@ endef
 # $(call equivalence,FOLDER,LOG)
 equivalence = cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > $(abspath $(2)) 2>&1
 
+# The checker's answer in a log: $(call equivalence_verdict,LOG) prints it,
+# and $(call equivalence_refused,LOG) succeeds only on an answer of not
+# equivalent, never on no answer.
+equivalence_verdict = grep 'Verdict' $(1) | cut -c1-160
+equivalence_refused = grep -q 'Verdict: NOT EQUIVALENT' $(1)
+
 space := $(subst ,, )
 comma := ,
 
