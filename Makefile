@@ -625,7 +625,7 @@ b0-lef-bad: b0-lef
 # The clock gates of the stub banks' word-valid bits change no function:
 # B0's placed netlist is proved equal to B0's sources without them. The
 # proof is no evidence as it stands: guided by the synthesis stages of B0's
-# own sources, eqcheck also passes each bad reference below, so these two
+# own sources, the checker also passes each bad reference below, so these two
 # targets stay out of the release's checks, and the bad one is a listed
 # miss (README, section 8).
 B0_UNGATED := $(B0_DIR)/ungated
@@ -652,8 +652,8 @@ b0-gating-bad-%: b0-place
 	@if $(call b0_make,equivalence RTL_FILES="$(patsubst $(B0_SRC)/%,$(B0_DIR)/ungated_$*/%,$(B0_RTL))" EQ_NAME=gating_bad_$*) \
 	    > $(B0_DIR)/ungated_$*/make.log 2>&1; then \
 	    echo "FAIL  the gating proof passed the reference with fault $*"; exit 1; fi
-	@grep 'Verdict' $(B0_FLOW)/logs/gating_bad_$*.log | cut -c1-160
-	@grep -q 'Verdict: NOT EQUIVALENT' $(B0_FLOW)/logs/gating_bad_$*.log || \
+	@$(call equivalence_verdict,$(B0_FLOW)/logs/gating_bad_$*.log)
+	@$(call equivalence_refused,$(B0_FLOW)/logs/gating_bad_$*.log) || \
 	    { echo "FAIL  the gating proof gave no answer of not equivalent for fault $*"; exit 1; }
 	@echo "PASS  the gating proof refuses the reference with fault $*"
 
