@@ -489,7 +489,7 @@ review of release 2.0, found the cases below.
        must equal release 1.3's but for the revision bits of STATUS reads.
      - ``make b0-cases`` (11 cases, 14 STATUS reads stepped from 1 to 2) and
        ``make b0-cases-bad`` (one stimulus word changed), and B0's bench on
-       the RTL and both netlists in B0's sign-off (run r38)
+       the RTL and both netlists in B0's sign-off (runs r39 and r40)
    * - CR-9
      - Clock gating by valid is already in the lanes, crossbar and stub
        path, and at full rate every lane stage holds a candidate, so a bound
@@ -508,8 +508,8 @@ review of release 2.0, found the cases below.
      - serious
      - The locked limits fix the run and the window, 2,200 to 3,550 ns, and
        the goal is on the total less the macros there.
-     - sign-off's goals check on B0 (run r38), and release 1.3 measured in
-       the same window (run r36)
+     - sign-off's goals check on B0 (runs r39 and r40), and release 1.3
+       measured in the same window (run r36)
    * - CR-11
      - The frozen check compares B0 with release 1.3's final DEF, which
        exists only once release 1.3 is rebuilt.
@@ -517,9 +517,9 @@ review of release 2.0, found the cases below.
      - ``make release-2.1`` and ``make signoff`` rebuild release 1.3 first,
        and B0's abstract is compared with release 1.3's, built in the same
        run.
-     - ``make release-2.1`` in run r38, and ``make b0-lef`` with ``make
-       b0-lef-bad`` (the clock pin moved by one track); the clean ``make
-       signoff`` (run r39) is still to be made
+     - the clean ``make signoff`` of run r40, which rebuilt release 1.3
+       before B0, and ``make b0-lef`` with ``make b0-lef-bad`` (the clock
+       pin moved by one track) in runs r39 and r40
    * - CR-12
      - Chains stitched by location join neighbours on different clock
        branches, whose skew then needs hold buffers on the shift paths, and
@@ -529,15 +529,17 @@ review of release 2.0, found the cases below.
        net, each next flop the nearest one on the same leaf. Hold is
        repaired on extracted wires and must still meet at FF.
      - run r37 (hold buffers on shift paths from 5,463 in release 1.3 to
-       174 in B0's released layout) and hold at FF in B0's sign-off (run
-       r38, +7.2 ps)
+       174 in run r38's layout) and hold at FF in B0's sign-off (run r39,
+       +8.3 ps)
    * - R21-1
      - The clean run of release 2.0 ended before the derivative's hand-off
        views were written, so no complete clean run of that release exists.
      - medium
      - The clean run of release 2.1 is started early in a session and
        recorded whole, every part of ``make signoff`` included.
-     - open: run r39 has not been made (README, section 5)
+     - run r40, the clean ``make signoff`` of commit ``60782ab``, started
+       1 hour 40 minutes into its session, after the spare and hold fixes
+       of run r39
    * - R21-2
      - The README's table of the derivative cited run r35 for testbench
        figures that run r35's record gives as run r34's.
@@ -553,7 +555,7 @@ review of release 2.0, found the cases below.
        so that shift and capture paths both get hold repair. Released
        layouts keep their fingerprints.
      - run r36 (release 1.3's tree: 1,034 cells) and run r37 (B0's tree),
-       with hold at FF in B0's sign-off (run r38)
+       with hold at FF in B0's sign-off (run r39)
    * - R21-4
      - Every released drop was judged at the whole-run average power, half
        of it table preload with the lanes idle.
@@ -562,7 +564,7 @@ review of release 2.0, found the cases below.
        power and drop checks with the window: release 1.3 81.20 mW and
        2.50%, the derivative 89.90 mW and 2.57%, both under 3%. B0 is judged
        at full rate by its limits.
-     - run r36, and B0's sign-off (run r38)
+     - run r36, and B0's sign-off (run r39)
 
 4. Checked and held
 ===================

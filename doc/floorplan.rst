@@ -593,19 +593,24 @@ final DEF, and B0's hand-off LEF is compared with release 1.3's.
 The placement aims at a density of 0.78 in place of the block's 0.62. The
 cells then sit closer, the clock tree needed 1,005 buffers in place of
 1,359, and the nets that switch with the data are shorter, for about 0.9
-mW of B0's saving (run r37). The layout routed with no marker and met
-setup by 60.6 ps.
+mW of B0's saving (run r37). The released layout routed with no marker and
+met setup by 38.1 ps (run r39).
 
 10.3 Spare cells
 ----------------
 
 The spare groups of section 8.1 are placed by the placement stage after
-legalization, on a 10 um lattice as on the derivative: 94 groups, 1,128
-cells and 124.7 um2, 1.4% of the cell area. The hold cells that the route
-stage adds for the north edge's output ports, at x = 173 to 179 um and
-y = 139 to 141 um, came after the groups and lie up to 38.3 um from a
-whole group, beyond the reach of 30.4 um (run r38). A cover group for
-those ports' cells needs another layout.
+legalization, on a 10 um lattice as on the derivative. The hold and repair
+cells of the port nets come later, beside the pins, where the placed
+cells may leave no logic: on run r38's layout, 36 hold cells of the north
+edge's output ports (x = 173 to 179 um, y = 139 to 141 um) lay up to
+38.3 um from a whole group, beyond the reach of 30.4 um. B0 therefore also
+covers the row point nearest each of its 680 signal pins
+(``spare(port_points)``), as it covers a logic cell. The released layout
+holds 96 groups (62 on the lattice, 31 where the likely units are dense,
+3 cover groups, one of them at the north edge's pins), 1,152 cells and
+127.4 um2, 1.4% of the cell area, and every logic cell lies within 25.2 um
+of a whole group (median 9.3 um; run r39).
 
 10.4 Scan chains
 ----------------
@@ -632,9 +637,14 @@ buffer sets drew more tree power on B0's placement, and its skew bound is
 60 ps in place of 25, which spared tree buffers for a few hold cells (run
 r37). Hold is
 repaired with the delay cells HB1xp67 to HB4xp67, which are barred from
-every other use, to a margin of 2 ps at both the tree and the route stage.
-The last repair after routing aims at 30 ps of setup slack, and gives what
-lies above it to power.
+every other use, to a margin of 2 ps at the tree stage and 5 ps at the
+route stage. The last repair after routing aims at 30 ps of setup slack,
+and gives what lies above it to power; since that recovery sizes cells on
+setup slack alone, hold is repaired once more after it. At a 2 ps margin
+after routing, sign-off read a path from the register slave's write data
+(``axi_clk``) into a gain bank's write data (``clk``) at -0.1 ps at FF,
+2.3 ps below the flow's own figure; at 5 ps it reads hold at +8.3 ps, for
+about 0.07 mW more in the flow's estimate (run r39).
 
 ``scan_en`` is timed at the tester's budget, 5 ns over ten core clock
 periods, and not at half a core clock period. The port changes only while

@@ -325,14 +325,14 @@ supply and the drop are judged.
 =============================== ================= =================
 Power at SS                     Release 1.3       B0
 =============================== ================= =================
-full rate, logic                33.15 mW (r36)    27.33 mW (r38)
-full rate, with the macros      81.20 mW (r36)    75.44 mW (r38)
-whole workload run, logic       18.71 mW (r35)    14.85 mW (r38)
-static drop at full rate, VSS   2.50% (r36)       2.39% (r38)
-static drop at full rate, VDD   1.83% (r36)       1.77% (r38)
+full rate, logic                33.15 mW (r36)    27.23 mW (r39)
+full rate, with the macros      81.20 mW (r36)    75.33 mW (r39)
+whole workload run, logic       18.71 mW (r35)    14.74 mW (r39)
+static drop at full rate, VSS   2.50% (r36)       2.39% (r39)
+static drop at full rate, VDD   1.83% (r36)       1.76% (r39)
 =============================== ================= =================
 
-Twelve blocks in a processor draw about 71 mW less at full rate. The
+Twelve blocks in a processor draw about 70 mW less at full rate. The
 supply current at full rate is about 120 mA, 12 mA a bump of each rail. The
 macros' share is their specified 3 mW each, so all totals are estimates.
 
@@ -349,15 +349,16 @@ the revision again.
 
 B0's clock trees are shorter than release 1.3's, so the chip must balance
 its trees to B0's insertion delays, which its Liberty views carry. The mean
-arrivals at the registers are given below, B0's from its sign-off (run
-r38) and release 1.3's as in section 2.
+arrivals at the registers are given below, B0's from the project's clock
+skew check on its released layout (runs r39 and r40) and release 1.3's as
+in section 2.
 
 =========== ============= ============= ============= =============
 Clock       Release 1.3   Release 1.3   B0, SS        B0, FF
             SS            FF
 =========== ============= ============= ============= =============
-``clk``     276.8 ps      165.6 ps      243.2 ps      146.4 ps
-``axi_clk`` 279.3 ps      163.3 ps      256.7 ps      150.4 ps
+``clk``     276.8 ps      165.6 ps      243.9 ps      146.4 ps
+``axi_clk`` 279.3 ps      163.3 ps      257.5 ps      150.7 ps
 =========== ============= ============= ============= =============
 
 The clock and port budgets of sections 1 to 5 are unchanged, and

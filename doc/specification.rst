@@ -758,20 +758,22 @@ their data stand still.
 Kind                Release   Plan      B0 (mW)   Cause of the saving
                     1.3 (mW)  (mW)
 =================== ========= ========= ========= ==========================================
-flip-flops          14.09     13.3      13.28     word-valid bits of the stub banks gated
-combinational       6.88      6.6       6.45      mapping weighed for power, denser placement
+flip-flops          14.09     13.3      13.29     word-valid bits of the stub banks gated
+combinational       6.88      6.6       6.40      mapping weighed for power, denser placement
 clock tree          6.84      6.0       5.15      no clock behind the gated bits, denser
                                                   placement, skew bound of 60 ps
-hold buffers        2.78      0.5       0.42      chains by clock leaf, delay cells, margins
-repair buffers      1.70      1.3       1.04      mapping, denser placement
-port buffers        0.50      0.5       0.50
+hold buffers        2.78      0.5       0.49      chains by clock leaf, delay cells, margins
+repair buffers      1.70      1.3       0.93      mapping, denser placement
+port buffers        0.50      0.5       0.48
 clock gates         0.35      0.5       0.49      32 gates for the stub banks, 17 from
                                                   synthesis
-total               33.15     28.1      27.33
+total               33.15     28.1      27.23
 =================== ========= ========= ========= ==========================================
 
-B0's figures are from its sign-off (run r38), and run r37 records each
-attempt on the way.
+B0's figures are from the sign-off of its released layout (run r39), and
+run r37 records each attempt on the way. Run r38's layout drew 27.33 mW;
+the released one differs in its spare groups and its hold margin after
+routing (floorplan note, sections 10.3 and 10.5).
 
 The same budget by unit is given below. The top level holds the cells
 that the layout inserts (tree, hold, repair and port buffers), so most of
@@ -781,15 +783,15 @@ the saving falls there.
 Unit                Release   Plan      B0 (mW)
                     1.3 (mW)  (mW)
 =================== ========= ========= =========
-lanes               12.77     12.6      12.61
-pair unit           3.02      3.0       3.00
+lanes               12.77     12.6      12.57
+pair unit           3.02      3.0       2.99
 lookup crossbar     1.43      1.4       1.35
-stub banks          1.31      0.5       0.49
+stub banks          1.31      0.5       0.48
 stub ingest         0.95      0.95      0.98
 exchange receiver   0.55      0.55      0.57
 seed scheduler      0.67      0.65      0.64
 other units         0.04      0.04      0.04
-top level           12.40     8.5       7.65
+top level           12.40     8.5       7.61
 =================== ========= ========= =========
 
 18.2 Stub banks

@@ -25,7 +25,9 @@ at 50 ps of setup slack. r36 measured the power of releases 1.3 and 2.0
 with the lanes at full rate, and from r37 on the runs are of revision B0,
 a new layout of release 1.3's function on its outline, whose figures are
 sign-off's (r37 gives its attempt A7, the layout before the fix of
-r38), with the spare cells in the area column.
+r38), with the spare cells in the area column; r39 laid B0 out again
+with spare groups beside the pins and a 5 ps hold margin after routing,
+and r40 rebuilt every release from a clean checkout.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
@@ -72,6 +74,8 @@ Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   
 ``r36_full_rate_power``        sign-off items n/a        n/a        n/a         n/a        n/a     n/a
 ``r37_b0_power``               sign-off items +37.7      0          +6.5        0          0       9,024
 ``r38_b0_release``             sign-off       +60.56     0          +7.17       0          0       9,076
+``r39_b0_relayout``            sign-off       +38.09     0          +8.30       0          0       9,063
+``r40_clean_rebuild``          sign-off       +38.09     0          +8.30       0          0       9,063
 ============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
