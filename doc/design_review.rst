@@ -489,7 +489,7 @@ review of release 2.0, found the cases below.
        must equal release 1.3's but for the revision bits of STATUS reads.
      - ``make b0-cases`` (11 cases, 14 STATUS reads stepped from 1 to 2) and
        ``make b0-cases-bad`` (one stimulus word changed), and B0's bench on
-       the RTL and both netlists in B0's sign-off (runs r39 and r40)
+       the RTL and both netlists in B0's sign-off (runs r39 and r41)
    * - CR-9
      - Clock gating by valid is already in the lanes, crossbar and stub
        path, and at full rate every lane stage holds a candidate, so a bound
@@ -508,7 +508,7 @@ review of release 2.0, found the cases below.
      - serious
      - The locked limits fix the run and the window, 2,200 to 3,550 ns, and
        the goal is on the total less the macros there.
-     - sign-off's goals check on B0 (runs r39 and r40), and release 1.3
+     - sign-off's goals check on B0 (runs r39 and r41), and release 1.3
        measured in the same window (run r36)
    * - CR-11
      - The frozen check compares B0 with release 1.3's final DEF, which
@@ -517,9 +517,9 @@ review of release 2.0, found the cases below.
      - ``make release-2.1`` and ``make signoff`` rebuild release 1.3 first,
        and B0's abstract is compared with release 1.3's, built in the same
        run.
-     - the clean ``make signoff`` of run r40, which rebuilt release 1.3
+     - the clean ``make signoff`` of run r41, which rebuilt release 1.3
        before B0, and ``make b0-lef`` with ``make b0-lef-bad`` (the clock
-       pin moved by one track) in runs r39 and r40
+       pin moved by one track) in runs r39 and r41
    * - CR-12
      - Chains stitched by location join neighbours on different clock
        branches, whose skew then needs hold buffers on the shift paths, and
@@ -537,9 +537,12 @@ review of release 2.0, found the cases below.
      - medium
      - The clean run of release 2.1 is started early in a session and
        recorded whole, every part of ``make signoff`` included.
-     - run r40, the clean ``make signoff`` of commit ``60782ab``, started
-       1 hour 40 minutes into its session, after the spare and hold fixes
-       of run r39
+     - run r41, the clean ``make signoff`` of commit ``c643ce7``, started
+       2 minutes into its session and ended whole after 3 hours 23
+       minutes, every part passing. The earlier clean run of this release
+       (run r40, commit ``60782ab``, started 1 hour 47 minutes into its
+       session) signed B0 off, but its derivative sign-off failed on a
+       full disk and its second try was ended by the machine's stop
    * - R21-2
      - The README's table of the derivative cited run r35 for testbench
        figures that run r35's record gives as run r34's.

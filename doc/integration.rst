@@ -350,7 +350,7 @@ the revision again.
 B0's clock trees are shorter than release 1.3's, so the chip must balance
 its trees to B0's insertion delays, which its Liberty views carry. The mean
 arrivals at the registers are given below, B0's from the project's clock
-skew check on its released layout (runs r39 and r40) and release 1.3's as
+skew check on its released layout (runs r39 and r41) and release 1.3's as
 in section 2.
 
 =========== ============= ============= ============= =============

@@ -27,7 +27,10 @@ a new layout of release 1.3's function on its outline, whose figures are
 sign-off's (r37 gives its attempt A7, the layout before the fix of
 r38), with the spare cells in the area column; r39 laid B0 out again
 with spare groups beside the pins and a 5 ps hold margin after routing,
-and r40 rebuilt every release from a clean checkout.
+r40 rebuilt every release from a clean checkout and signed B0 off, but
+ended before the derivative's sign-off had passed (a full disk, then the
+machine's stop), and r41 repeated the clean rebuild whole; the figures of
+r40 and r41 are B0's.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
@@ -76,6 +79,7 @@ Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   
 ``r38_b0_release``             sign-off       +60.56     0          +7.17       0          0       9,076
 ``r39_b0_relayout``            sign-off       +38.09     0          +8.30       0          0       9,063
 ``r40_clean_rebuild``          sign-off       +38.09     0          +8.30       0          0       9,063
+``r41_clean_rebuild``          sign-off       +38.09     0          +8.30       0          0       9,063
 ============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
