@@ -80,6 +80,20 @@ mutants caught, all / control   28 of 30, 15    28 of 30, 15
                                 of 20           of 20
 =============================== =============== ===============
 
+The testbench's response and entry lines, from each sign-off's bench runs
+``tables`` and ``workload``:
+
+=============================== ======================== ========================
+Line                            B0                       Release 2.0
+=============================== ======================== ========================
+table high-half writes          2,147 in 6 to 8 cycles   2,143 in 6 to 10 cycles
+table reads                     4,370 in 8 to 10 cycles  4,370 in 8 to 12 cycles
+entry opportunities, 73         913, 750 taken, 163      1,369, 1,125 taken, 244
+crossings                       empty, none while a seed empty, none while a seed
+                                waited                   waited
+seeds per crossing (60)         13 to 22                 19 to 26
+=============================== ======================== ========================
+
 B0's power is in its locked window with the lanes at full rate (2,200 to
 3,550 ns); the derivative's is over its whole run, as its configuration
 sets it. The sign-off's RTL comparison proved 11,733 of B0's 12,555
