@@ -187,16 +187,19 @@ Address  Name         Content
 0x0000   ID           0x4D544631
 0x0004   STATUS       [0] running: a crossing has been accepted since the
                       core reset; [7:4] LANES; [11:8] revision; other bits 0
-0x0008   SEED_DROP    [15:0] counter; a write clears it
-0x000C   OWN_DROP     [15:0] counter; a write clears it
-0x0010   NBR_DROP     [15:0] counter; a write clears it
-0x0014   CROSSINGS    [15:0] counter
-0x0018   TRACKS       [15:0] counter
-0x001C   VERTICES     [15:0] counter
+0x0008   SEED_DROP    [15:0] counter; other bits 0; a write clears it
+0x000C   OWN_DROP     [15:0] counter; other bits 0; a write clears it
+0x0010   NBR_DROP     [15:0] counter; other bits 0; a write clears it
+0x0014   CROSSINGS    [15:0] counter; other bits 0
+0x0018   TRACKS       [15:0] counter; other bits 0
+0x001C   VERTICES     [15:0] counter; other bits 0
 ======== ============ ======================================================
 
 A counter read returns its value in some core cycle between the acceptance
-of the read address and the read response.
+of the read address and the read response. A counter includes an event from a
+fixed cycle, 0 to 3 cycles after the event's port cycle (the cycle of the stub
+word, strobe, track or vertex at its port), and SEED_DROP includes the seeds
+that a crossing drops from cycle *S* + 76.
 
 The revision in STATUS[11:8] is the block's layout revision: 0 in releases
 1.0 to 1.2, 1 in release 1.3 and 2 in revision B0 (release 2.1), which has
@@ -244,17 +247,21 @@ and its high half second.
 
 The slave serves one access at a time, in the order of acceptance. It accepts
 a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, asserting
-``s_axi_awready`` and ``s_axi_wready`` together. A table write takes effect in the macros within
-24 ``clk`` cycles after the ``axi_clk`` edge that accepts it, and a table read
-samples the macro within the same bound. The bound holds at three lanes,
-where an access waits up to three cycles for a free slot of its bank and
-reaches the macro within 8 cycles (*mtf_refit specification*, section
-17.3). When a read and a write can both be accepted in one ``axi_clk``
-cycle, the write is accepted first, and the read waits until the write's
-response has been accepted. A read that
-follows a write to the same table word returns the written value. A read
-that follows a write to a drop counter returns 0 plus the increments since
-the clear (section 4.5), not the written data.
+``s_axi_awready`` and ``s_axi_wready`` together. A register access, a
+low-half write and every access answered SLVERR are answered at the
+``axi_clk`` edge after the one that accepts it (*A* + 1). A table write takes
+effect in the macros within 24 ``clk`` cycles after the ``axi_clk`` edge that
+accepts it, and a table read samples the macro within the same bound. The
+bound holds at three lanes, where an access waits up to three cycles for a
+free slot of its bank and reaches the macro within 8 cycles (*mtf_refit
+specification*, section 17.3). The slave chooses its next access at an
+``axi_clk`` edge at which it is idle: the write if ``s_axi_awvalid`` and
+``s_axi_wvalid`` are both 1, else the read if ``s_axi_arvalid`` is 1. It
+raises that access's ready outputs at that edge and takes the handshake at
+the next, and the other access waits until the response has been accepted.
+A read that follows a write to the same table word returns the written
+value. A read that follows a write to a drop counter returns 0 plus the
+increments since the clear (section 4.5), not the written data.
 
 4.2 AXI4-Lite and lanes on one table word
 -----------------------------------------

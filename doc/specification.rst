@@ -124,8 +124,12 @@ AXI4-Lite slave     ready outputs low from the second     every channel idle, st
                     again after the reset and completes
 core-side table     dropped                               dropped
 request
-outputs             ``trk_valid``, ``vtx_valid`` and      unchanged
-                    ``xchg_out_valid`` low, data zero
+outputs             ``trk_valid``, ``vtx_valid``,         unchanged
+                    ``xchg_out_valid`` and
+                    ``xchg_out_xing`` low; ``trk_data``
+                    and ``vtx_data`` zero;
+                    ``xchg_out_data`` forwarded as in
+                    section 3.2
 =================== ===================================== =====================================
 
 The minimum length of ``rst_n`` is two ``clk`` cycles, so that at least one
