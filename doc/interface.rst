@@ -294,8 +294,10 @@ access presented while ``rst_n`` is low               not accepted from the seco
                                                       sees the core reset; accepted once it ends
 ``axi_rst_n`` low during an access                    the access is abandoned with no response; a core
                                                       request in flight is dropped by the core; a table
-                                                      write may or may not have taken effect, so the order
-                                                      is free and software writes the word again
+                                                      write leaves its word at the old value or at the
+                                                      written word (the high half written with the staging
+                                                      register's low half), never at another value, so the
+                                                      order is free and software writes the word again
 access in the first ``axi_clk`` cycle after           accepted and served normally
 ``axi_rst_n`` ends
 access in the first cycle after ``rst_n`` ends        accepted and served normally

@@ -239,15 +239,16 @@ crossing strobe. A neighbor strobe in port cycle *N* is accepted when the
 latest accepted own strobe *S* satisfies 0 <= *N* - *S* <= 8 and no neighbor
 strobe has been accepted yet for that own crossing. The accepted neighbor
 crossing is filed under the own crossing's slot, and stays open for the port
-cycles *N* to *N* + 24, or until the next accepted neighbor strobe, whichever
-comes first.
+cycles *N* to *N* + 24, or until the next neighbor strobe, accepted or not,
+whichever comes first.
 
 A valid neighbor word of station *n* in an open neighbor crossing is written
 into ``stub_nbr`` *n* as an own stub is written into ``stub_own`` *n*. Every
 valid neighbor word that is received while the core runs and is not written
 (outside an open neighbor crossing, or a third stub of a chamber) is dropped
 and counted in NBR_DROP. A neighbor strobe that is not accepted opens nothing,
-so the words that follow it are dropped and counted.
+so the words of its port cycle and those that follow it are dropped and
+counted.
 
 The neighbor's strobe reaches the block two cycles after the neighbor's own
 strobe, through the neighbor's exchange registers, so the window of 0 to 8

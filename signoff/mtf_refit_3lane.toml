@@ -5,7 +5,8 @@
 include = ["signoff/mtf_refit_3lane.limits.toml", "signoff/mtf_refit.common.toml", "signoff/mtf_refit_3lane.power.toml"]
 
 # RTL, testbench, model and cases of the derivative: release 1.3's with the
-# patches in derivative/ applied, in a copy that make three-lane-src writes
+# patches in derivative/ and the mends applied, in a copy that make
+# three-lane-src writes
 design = "build/three_lane/src/design.json"
 
 # ----------------------------------------------------------------------------
@@ -19,10 +20,10 @@ gds   = "build/three_lane/flow/6_final.gds"
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
-# The faults of release 1.3 and the derivative's own, each planted in the
-# copy. Sign-off copies built files of over 1 MB only when a fault needs
-# them, so every bench fault lists the case files, and the tables, dense and
-# overflow runs find theirs. The reset check reads no case.
+# The faults of release 1.3, the derivative's own and those that undo the
+# mends, each planted in the copy. Sign-off copies built files of over 1 MB
+# only when a fault needs them, so every bench fault lists the case files,
+# and the tables, dense and overflow runs find theirs. The reset check reads no case.
 
 # One more register on the farthest bank's return path must fail the bench:
 # the lookup assertion fires and the table read-back of that bank is late.
@@ -71,6 +72,20 @@ needs = ["build/three_lane/src/tests/cases/*/*.hex"]
 [[fault]]
 patch = "build/three_lane/src/faults/entry_opportunity_skipped.patch"
 fails = "bench:run/case=workload,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# The table write enables without the AXI reset gate write the cleared
+# word as zero when the reset is seen after the core issued the high half.
+[[fault]]
+patch = "build/three_lane/src/faults/table_write_after_axi_reset.patch"
+fails = "bench:run/case=reset_axi,cases=cases"
+needs = ["build/three_lane/src/tests/cases/*/*.hex"]
+
+# A refused neighbor strobe that leaves the open crossing open stores the
+# words after it, and a stub of quality 15 takes rank 0.
+[[fault]]
+patch = "build/three_lane/src/faults/refused_strobe_keeps_crossing.patch"
+fails = "bench:run/case=neighbor,cases=cases"
 needs = ["build/three_lane/src/tests/cases/*/*.hex"]
 
 # Without the phase counter's reset, control outputs stay unknown after reset.

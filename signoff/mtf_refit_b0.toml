@@ -5,7 +5,7 @@
 include = ["signoff/mtf_refit_b0.limits.toml", "signoff/mtf_refit.common.toml", "signoff/mtf_refit.power.toml"]
 
 # RTL, testbench, model and cases of revision B0: release 1.3's with the
-# revision patches applied, in a copy that make b0-src writes
+# revision patches and the mends applied, in a copy that make b0-src writes
 design = "$src/design.json"
 
 # The copy of the sources and the flow folder. Release 1.3's power in the
@@ -77,6 +77,20 @@ needs = ["$src/tests/cases/*/*.hex"]
 [[fault]]
 patch = "$src/faults/entry_opportunity_skipped.patch"
 fails = "bench:run/case=workload,cases=cases"
+needs = ["$src/tests/cases/*/*.hex"]
+
+# The table write enables without the AXI reset gate write the cleared
+# word as zero when the reset is seen after the core issued the high half.
+[[fault]]
+patch = "$src/faults/table_write_after_axi_reset.patch"
+fails = "bench:run/case=reset_axi,cases=cases"
+needs = ["$src/tests/cases/*/*.hex"]
+
+# A refused neighbor strobe that leaves the open crossing open stores the
+# words after it, and a stub of quality 15 takes rank 0.
+[[fault]]
+patch = "$src/faults/refused_strobe_keeps_crossing.patch"
+fails = "bench:run/case=neighbor,cases=cases"
 needs = ["$src/tests/cases/*/*.hex"]
 
 # Without the phase counter's reset, control outputs stay unknown after reset.
