@@ -216,6 +216,8 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_FLOW    := $(ECO_DIR)/flow
 ECO_PATCHES := eco/vertices_counter.patch eco/vertices_tests.patch
 ECO_FAULTS  := $(sort $(wildcard tests/faults/*.patch eco/faults/*.patch))
+# Faults that re-create the two data faults mended in B0 and the derivative
+MEND_FAULTS := $(sort $(wildcard eco/mend_faults/*.patch))
 ECO_INPUTS   = $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json)
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
 ECO_SIGNOFF := signoff/mtf_refit_eco.toml
@@ -399,15 +401,19 @@ endif
 # Three-lane derivative
 # ----------------------------------------------------------------------------
 # The derivative is release 1.3's function at three lanes, on a layout of
-# its own. Its sources are a copy of release 1.3's with the patches in
-# derivative/ applied, and its cases are written by the model at three
-# lanes. The flow is the block's own, run with the level's settings.
-THREE_DIR     := build/three_lane
+# its own, with the mends of the table write under an AXI reset and of the
+# refused neighbor strobe. Its sources are a copy of release 1.3's with the
+# patches in derivative/ and the mends applied, and its cases are written by
+# the model at three lanes. The flow is the block's own, run with the
+# level's settings. Release 2.0, the derivative without the mends, is built
+# with THREE_DIR=$(RELEASE_2_0_DIR) THREE_MENDS=.
+THREE_DIR     ?= build/three_lane
 THREE_SRC     := $(THREE_DIR)/src
 THREE_FLOW    := $(THREE_DIR)/flow
+THREE_MENDS   ?= eco/data_faults.patch derivative/data_faults_tests.patch
 THREE_PATCHES ?= $(METAL_PATCHES) eco/revision_cells.patch derivative/three_lane.patch derivative/three_lane_tests.patch \
-	derivative/bench_timing_tests.patch
-THREE_FAULTS  := $(sort $(ECO_FAULTS) $(wildcard derivative/faults/*.patch))
+	derivative/bench_timing_tests.patch $(THREE_MENDS)
+THREE_FAULTS   = $(sort $(ECO_FAULTS) $(wildcard derivative/faults/*.patch) $(if $(THREE_MENDS),$(MEND_FAULTS)))
 THREE_SIGNOFF := signoff/mtf_refit_3lane.toml
 THREE_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(THREE_SRC)/design.json"))["files"]))')
 
@@ -462,18 +468,26 @@ three-lane-bumps: three-lane-src
 	grep -q '^sources.VSS' $(THREE_POWER).new
 	mv $(THREE_POWER).new $(THREE_POWER)
 
-# Release 2.0 is the derivative's first layout, whose routed and final DEF
-# must equal the release's byte for byte.
+# Release 2.0 is the derivative's first layout, without the mends, built in
+# a folder of its own, and release 2.2 the derivative's layout with them.
+# The routed and final DEF of each must equal the release's byte for byte.
+RELEASE_2_0_DIR    := build/release_2_0
 RELEASE_2_0_HASHES := derivative/release_2_0.sha256
+THREE_2_2_HASHES   := derivative/release_2_2.sha256
 
-.PHONY: release-2.0
-release-2.0: three-lane-final
-	$(call same_as_release,5_route.def,$(RELEASE_2_0_HASHES),$(THREE_FLOW),2.0)
-	$(call same_as_release,6_final.def,$(RELEASE_2_0_HASHES),$(THREE_FLOW),2.0)
+.PHONY: release-2.0 three-lane-2.2
+release-2.0:
+	$(MAKE) --no-print-directory THREE_DIR=$(RELEASE_2_0_DIR) THREE_MENDS= three-lane-final
+	$(call same_as_release,5_route.def,$(RELEASE_2_0_HASHES),$(RELEASE_2_0_DIR)/flow,2.0)
+	$(call same_as_release,6_final.def,$(RELEASE_2_0_HASHES),$(RELEASE_2_0_DIR)/flow,2.0)
+
+three-lane-2.2: three-lane-final
+	$(call same_as_release,5_route.def,$(THREE_2_2_HASHES),$(THREE_FLOW),2.2)
+	$(call same_as_release,6_final.def,$(THREE_2_2_HASHES),$(THREE_FLOW),2.2)
 
 # Sign-off of the derivative's layout, then the project's own checks on it
 .PHONY: signoff-3lane handoff-3lane
-signoff-3lane: release-2.0 $(MACRO_LIBS)
+signoff-3lane: three-lane-2.2 $(MACRO_LIBS)
 	signoff run $(THREE_SIGNOFF) --out build/signoff/$(basename $(notdir $(THREE_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory three-lane-checks handoff-3lane
 
@@ -510,17 +524,25 @@ three-lane-reset-check:
 # ----------------------------------------------------------------------------
 # Revision B0 is release 1.3's function on a new layout of the same outline,
 # pins and pin order, with its revision in STATUS set to 2 by metal-set
-# cells. Its sources are a copy of release 1.3's with the patches in b0/
-# applied, and its flow takes the outline and pins from release 1.3's final
-# layout, which release-1.3 rebuilds.
-B0_DIR      := build/b0
+# cells, and with the mends of the table write under an AXI reset and of the
+# refused neighbor strobe. Its sources are a copy of release 1.3's with the
+# patches in b0/ and the mends applied. Its flow takes the outline and pins
+# from b0/release_1_3_pins.def, the part of release 1.3's final layout that
+# make b0-pins writes. Release 2.1, B0 without the mends, is built with
+# B0_DIR=$(RELEASE_2_1_DIR) B0_MENDS= and the outline of release 1.3's
+# final DEF itself, as it was released.
+B0_DIR      ?= build/b0
 B0_SRC      := $(B0_DIR)/src
 B0_FLOW     := $(B0_DIR)/flow
+B0_MENDS    ?= eco/data_faults.patch b0/data_faults_tests.patch
 B0_PATCHES  ?= $(METAL_PATCHES) eco/revision_cells.patch b0/revision_2.patch b0/stub_valid_gates.patch $(METAL_TESTS) \
-	b0/revision_2_tests.patch
+	b0/revision_2_tests.patch $(B0_MENDS)
+B0_FAULTS    = $(sort $(ECO_FAULTS) $(if $(B0_MENDS),$(MEND_FAULTS)))
 B0_SIGNOFF  := signoff/mtf_refit_b0.toml
 B0_RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(B0_SRC)/design.json"))["files"]))')
-B0_OUTLINE  := $(METAL_FLOW)/6_final.def
+B0_PINS     := b0/release_1_3_pins.def
+B0_OUTLINE  ?= $(B0_PINS)
+B0_OUTLINE_1_3 := $(METAL_FLOW)/6_final.def
 
 # Synthesis weighs 1% of power as 2% of area, on the activity of the
 # workload run at the top's ports.
@@ -544,14 +566,14 @@ $(B0_ACTIVITY): $(B0_SRC)/design.json
 	mv $@.new $@
 
 $(B0_DIR)/keys/src.key: FORCE
-	$(call content_key,$(ECO_INPUTS) $(B0_PATCHES) $(ECO_FAULTS) scripts/eco_design.py,$(B0_SRC))
+	$(call content_key,$(ECO_INPUTS) $(B0_PATCHES) $(B0_FAULTS) scripts/eco_design.py,$(B0_SRC))
 
 $(B0_SRC)/design.json: $(B0_DIR)/keys/src.key
 	rm -rf $(B0_SRC) && mkdir -p $(B0_SRC)/faults
 	cp -r rtl model tb tests design.json $(B0_SRC)/
 	for change in $(B0_PATCHES); do patch -s -p1 -d $(B0_SRC) < $$change || exit 1; done
 	cd $(B0_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(B0_DIR))/cases.log
-	for fault in $(ECO_FAULTS); do \
+	for fault in $(B0_FAULTS); do \
 	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(B0_SRC)/#' $$fault > $(B0_SRC)/faults/$$(basename $$fault) || exit 1; done
 	$(PYTHON) scripts/eco_design.py --prefix $(B0_SRC) $(B0_SRC)/design.json > $@.new
 	mv $@.new $@
@@ -562,14 +584,39 @@ b0-src: $(B0_SRC)/design.json
 b0-synth: b0-src $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/1_synth/$(TOP).v)
 
-b0-place: b0-src metal-final $(B0_ACTIVITY)
+b0-place: b0-src $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/3_place.def)
 
-b0-route: b0-src metal-final $(B0_ACTIVITY)
+b0-route: b0-src $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/5_route.def)
 
-b0-final: b0-src metal-final $(B0_ACTIVITY)
+b0-final: b0-src $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/6_final.gds $(B0_FLOW)/6_final.v)
+
+# The outline and pins that B0's flow copies, taken from release 1.3's final
+# DEF. The check proves the committed file equal to a new extraction, and
+# must fail on a copy with one pin moved by one track.
+B0_PINS_BAD := $(B0_DIR)/checks/pins_bad
+
+.PHONY: b0-pins b0-pins-check b0-pins-check-bad
+b0-pins: release-1.3
+	$(PYTHON) scripts/outline_pins.py --source "release 1.3's final layout" $(METAL_FLOW)/6_final.def > $(B0_PINS).new
+	mv $(B0_PINS).new $(B0_PINS)
+
+b0-pins-check: release-1.3
+	@mkdir -p $(B0_DIR)/checks
+	$(PYTHON) scripts/outline_pins.py --source "release 1.3's final layout" $(METAL_FLOW)/6_final.def > $(B0_DIR)/checks/pins.def
+	@cmp $(B0_DIR)/checks/pins.def $(B0_PINS) || { echo "FAIL  $(B0_PINS) differs from release 1.3's final DEF"; exit 1; }
+	@echo "PASS  $(B0_PINS) holds the outline and pins of release 1.3's final DEF"
+
+b0-pins-check-bad: release-1.3
+	@mkdir -p $(B0_PINS_BAD)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); at = text.index("\n    - clk + NET clk"); found = re.compile(r"\+ PLACED \( (\d+) (\d+) \) N").search(text, at); sys.stdout.write(text[:found.start()] + "+ PLACED ( %s %d ) N" % (found.group(1), int(found.group(2)) + 48) + text[found.end():])' \
+	    $(METAL_FLOW)/6_final.def > $(B0_PINS_BAD)/moved.def
+	$(PYTHON) scripts/outline_pins.py --source "release 1.3's final layout" $(B0_PINS_BAD)/moved.def > $(B0_PINS_BAD)/pins.def
+	@if cmp -s $(B0_PINS_BAD)/pins.def $(B0_PINS); then \
+	    echo "FAIL  the pin file check passed a layout with the clock pin moved by one track"; exit 1; fi
+	@echo "PASS  the pin file check rejects a layout with the clock pin moved by one track"
 
 b0-model-check: b0-src
 	cd $(B0_SRC) && $(PYTHON) model/check_model.py
@@ -582,18 +629,33 @@ b0-function: b0-src
 b0-reset-check:
 	$(MAKE) --no-print-directory reset-check RTL_FILES="$(B0_RTL)" CHECK_DIR=$(B0_DIR)/checks
 
-# The cases of B0's copy equal release 1.3's but for the revision in STATUS
-# reads. A copy with one stimulus word changed must fail.
-B0_CASES_BAD := $(B0_DIR)/checks/cases_bad
+# The cases of B0's copy equal those of release 1.3's sources with the same
+# mends but for the revision in STATUS reads. A copy with one stimulus word
+# changed must fail.
+B0_CASES_BAD  := $(B0_DIR)/checks/cases_bad
+B0_REFERENCE  := $(B0_DIR)/reference
+B0_REF_CASES   = $(if $(B0_MENDS),$(B0_REFERENCE),$(METAL_SRC))/tests/cases
+
+$(B0_DIR)/keys/reference.key: FORCE
+	$(call content_key,$(ECO_INPUTS) $(METAL_PATCHES) $(METAL_TESTS) $(B0_MENDS),$(B0_REFERENCE))
+
+$(B0_REFERENCE)/design.json: $(B0_DIR)/keys/reference.key
+	rm -rf $(B0_REFERENCE) && mkdir -p $(B0_REFERENCE)
+	cp -r rtl model tb tests design.json $(B0_REFERENCE)/
+	for change in $(METAL_PATCHES) $(METAL_TESTS) $(B0_MENDS); do patch -s -p1 -d $(B0_REFERENCE) < $$change || exit 1; done
+	cd $(B0_REFERENCE) && $(PYTHON) model/gen_cases.py > $(abspath $(B0_DIR))/reference_cases.log
+
+.PHONY: b0-reference
+b0-reference: $(if $(B0_MENDS),$(B0_REFERENCE)/design.json,metal-src)
 
 .PHONY: b0-cases b0-cases-bad
-b0-cases: b0-src metal-src
-	$(PYTHON) scripts/compare_cases.py --reference $(METAL_SRC)/tests/cases --candidate $(B0_SRC)/tests/cases --revision 1:2
+b0-cases: b0-src b0-reference
+	$(PYTHON) scripts/compare_cases.py --reference $(B0_REF_CASES) --candidate $(B0_SRC)/tests/cases --revision 1:2
 
-b0-cases-bad: b0-src metal-src
+b0-cases-bad: b0-src b0-reference
 	rm -rf $(B0_CASES_BAD) && mkdir -p $(B0_CASES_BAD) && cp -r $(B0_SRC)/tests/cases $(B0_CASES_BAD)/
 	$(PYTHON) -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); word = lines[1001]; lines[1001] = word[:-1] + "%x" % (int(word[-1], 16) ^ 1); open(path, "w").write("\n".join(lines))' $(B0_CASES_BAD)/cases/workload/stim.hex
-	@if $(PYTHON) scripts/compare_cases.py --reference $(METAL_SRC)/tests/cases --candidate $(B0_CASES_BAD)/cases \
+	@if $(PYTHON) scripts/compare_cases.py --reference $(B0_REF_CASES) --candidate $(B0_CASES_BAD)/cases \
 	    --revision 1:2 > $(B0_CASES_BAD)/compare.log 2>&1; then \
 	    echo "FAIL  the case comparison passed a copy with a changed stimulus word"; exit 1; fi
 	@grep '^FAIL' $(B0_CASES_BAD)/compare.log | head -3
@@ -657,27 +719,42 @@ b0-gating-bad-%: b0-place
 	    { echo "FAIL  the gating proof gave no answer of not equivalent for fault $*"; exit 1; }
 	@echo "PASS  the gating proof refuses the reference with fault $*"
 
-# B0's share of CI: its sources, their cases against release 1.3's, and
-# lock, design and bench. The layout needs release 1.3's, which CI does not
-# build.
+# B0's share of CI: its sources and model self-check, lock, design, bench,
+# coverage and mutants, and the flow through placement with B0's settings
+# and constraints, the placed netlist proved equal to the RTL, early
+# sign-off and the floorplan check
 .PHONY: b0-ci
 b0-ci: b0-src $(MACRO_LIBS)
 	cd $(B0_SRC) && $(PYTHON) model/check_model.py
 	$(MAKE) --no-print-directory b0-cases b0-cases-bad
-	signoff run $(B0_SIGNOFF) --only lock,design,bench --out $(CHECK_DIR)/b0_ci
+	signoff run $(B0_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/b0_ci
+	$(MAKE) --no-print-directory b0-reset-check
+	$(call b0_make,lane-check lane-check-mismatch)
+	$(MAKE) --no-print-directory b0-place
+	$(call b0_make,equivalence early check-floorplan)
 
-# Release 2.1 is B0's first layout, whose routed and final DEF must equal
-# the release's byte for byte.
+# Release 2.1 is B0's first layout, without the mends, built in a folder of
+# its own, and release 2.2 B0's layout with them. The routed and final DEF
+# of each must equal the release's byte for byte.
+RELEASE_2_1_DIR    := build/release_2_1
 RELEASE_2_1_HASHES := b0/release_2_1.sha256
+B0_2_2_HASHES      := b0/release_2_2.sha256
 
-.PHONY: release-2.1
-release-2.1: release-1.3 b0-final
-	$(call same_as_release,5_route.def,$(RELEASE_2_1_HASHES),$(B0_FLOW),2.1)
-	$(call same_as_release,6_final.def,$(RELEASE_2_1_HASHES),$(B0_FLOW),2.1)
+.PHONY: release-2.1 b0-2.2 release-2.2
+release-2.1: release-1.3
+	$(MAKE) --no-print-directory B0_DIR=$(RELEASE_2_1_DIR) B0_MENDS= B0_OUTLINE=$(B0_OUTLINE_1_3) b0-final
+	$(call same_as_release,5_route.def,$(RELEASE_2_1_HASHES),$(RELEASE_2_1_DIR)/flow,2.1)
+	$(call same_as_release,6_final.def,$(RELEASE_2_1_HASHES),$(RELEASE_2_1_DIR)/flow,2.1)
+
+b0-2.2: b0-final
+	$(call same_as_release,5_route.def,$(B0_2_2_HASHES),$(B0_FLOW),2.2)
+	$(call same_as_release,6_final.def,$(B0_2_2_HASHES),$(B0_FLOW),2.2)
+
+release-2.2: b0-2.2 three-lane-2.2
 
 # Sign-off of B0's layout, then the project's own checks and hand-off views
 .PHONY: signoff-b0 b0-checks handoff-b0
-signoff-b0: release-2.1 $(MACRO_LIBS)
+signoff-b0: release-1.3 b0-2.2 b0-pins-check b0-pins-check-bad $(MACRO_LIBS)
 	signoff run $(B0_SIGNOFF) --out build/signoff/$(basename $(notdir $(B0_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory b0-checks handoff-b0
 
@@ -867,10 +944,12 @@ reset-check-bad: $(RESET_DIR)/files.f
 	    { echo "FAIL  the bad case failed for another reason"; tail -5 $(RESET_DIR)/bad/reset.log; exit 1; }
 	@echo "PASS  the reset check rejects the RTL without the phase counter's reset"
 
-# Everything that CI runs
+# Everything that CI runs: the model self-checks of the earlier sources,
+# the checks' bad inputs that need no layout, and the two delivered
+# products, B0 and the derivative
 .PHONY: ci
-ci: tools-present model-check eco-model-check metal-model-check function lane-check lane-check-mismatch reset-check reset-check-bad ci-layout three-lane-ci \
-	b0-ci power-breakdown-bad
+ci: tools-present model-check eco-model-check metal-model-check reset-check reset-check-bad check-floorplan-bad b0-ci three-lane-ci \
+	power-breakdown-bad
 
 # ----------------------------------------------------------------------------
 # Power estimate of a layout stage
@@ -977,7 +1056,7 @@ handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.l
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1
-signoff: release-1.3 release-2.0 release-2.1 $(MACRO_LIBS)
+signoff: release-1.3 release-2.0 release-2.1 release-2.2 $(MACRO_LIBS)
 	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) --no-print-directory signoff-3lane SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
