@@ -398,6 +398,37 @@ $(FLOW_DIR)/9_2_metal_route.def: $(STAMPS)/9_2_metal_route.key
 endif
 
 # ----------------------------------------------------------------------------
+# Pin files of drop-in layouts
+# ----------------------------------------------------------------------------
+# A drop-in layout copies the header, die area and pins of the layout that it
+# replaces from a committed pin file, so that its flow needs no build of
+# that layout. PREFIX-pins writes the file, PREFIX-pins-check proves it equal
+# to a new extraction, and PREFIX-pins-check-bad must fail on a copy of the
+# layout with the clock pin moved by one track.
+# $(call pin_file_rules,PREFIX,FILE,DEF,RELEASE,RELEASE_TARGET,FOLDER)
+define pin_file_rules
+.PHONY: $(1)-pins $(1)-pins-check $(1)-pins-check-bad
+$(1)-pins: $(5)
+	$$(PYTHON) scripts/outline_pins.py --source "$(4)'s final layout" --target $(1)-pins $(3) > $(2).new
+	mv $(2).new $(2)
+
+$(1)-pins-check: $(5)
+	@mkdir -p $(6)
+	$$(PYTHON) scripts/outline_pins.py --source "$(4)'s final layout" --target $(1)-pins $(3) > $(6)/pins.def
+	@cmp $(6)/pins.def $(2) || { echo "FAIL  $(2) differs from $(4)'s final DEF"; exit 1; }
+	@echo "PASS  $(2) holds the outline and pins of $(4)'s final DEF"
+
+$(1)-pins-check-bad: $(5)
+	@mkdir -p $(6)/pins_bad
+	$$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); at = text.index("\n    - clk + NET clk"); found = re.compile(r"\+ PLACED \( (\d+) (\d+) \) N").search(text, at); sys.stdout.write(text[:found.start()] + "+ PLACED ( %s %d ) N" % (found.group(1), int(found.group(2)) + 48) + text[found.end():])' \
+	    $(3) > $(6)/pins_bad/moved.def
+	$$(PYTHON) scripts/outline_pins.py --source "$(4)'s final layout" --target $(1)-pins $(6)/pins_bad/moved.def > $(6)/pins_bad/pins.def
+	@if cmp -s $(6)/pins_bad/pins.def $(2); then \
+	    echo "FAIL  the pin file check passed a layout with the clock pin moved by one track"; exit 1; fi
+	@echo "PASS  the pin file check rejects a layout with the clock pin moved by one track"
+endef
+
+# ----------------------------------------------------------------------------
 # Three-lane derivative
 # ----------------------------------------------------------------------------
 # The derivative is release 1.3's function at three lanes, on a layout of
@@ -419,7 +450,7 @@ THREE_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 
 # $(call three_make,TARGETS)
 three_make = $(MAKE) --no-print-directory FLOW_DIR=$(THREE_FLOW) RTL_FILES="$(THREE_RTL)" SIGNOFF=$(THREE_SIGNOFF) \
-	LEVEL=mtf_refit_3lane HANDOFF=$(THREE_DIR)/handoff HANDOFF_CHECK=$(THREE_DIR)/handoff_check PICTURE_DOC=doc/images/layout_3lane.png \
+	LEVEL=mtf_refit_3lane OUTLINE_DEF=$(THREE_OUTLINE) HANDOFF=$(THREE_DIR)/handoff HANDOFF_CHECK=$(THREE_DIR)/handoff_check PICTURE_DOC=doc/images/layout_3lane.png \
 	PICTURE_GROUPS='^$(SPARE_PREFIX)([0-9]+)_' $(1)
 
 $(THREE_DIR)/keys/src.key: FORCE
@@ -468,16 +499,22 @@ three-lane-bumps: three-lane-src
 	grep -q '^sources.VSS' $(THREE_POWER).new
 	mv $(THREE_POWER).new $(THREE_POWER)
 
+# The derivative's flow copies the outline and pins of release 2.0's final
+# DEF, so that release 2.2 takes release 2.0's slot in the processor.
+RELEASE_2_0_DIR    := build/release_2_0
+THREE_PINS    := derivative/release_2_0_pins.def
+THREE_OUTLINE ?= $(THREE_PINS)
+$(eval $(call pin_file_rules,three-lane,$(THREE_PINS),$(RELEASE_2_0_DIR)/flow/6_final.def,release 2.0,release-2.0,$(THREE_DIR)/checks))
+
 # Release 2.0 is the derivative's first layout, without the mends, built in
 # a folder of its own, and release 2.2 the derivative's layout with them.
 # The routed and final DEF of each must equal the release's byte for byte.
-RELEASE_2_0_DIR    := build/release_2_0
 RELEASE_2_0_HASHES := derivative/release_2_0.sha256
 THREE_2_2_HASHES   := derivative/release_2_2.sha256
 
 .PHONY: release-2.0 three-lane-2.2
 release-2.0:
-	$(MAKE) --no-print-directory THREE_DIR=$(RELEASE_2_0_DIR) THREE_MENDS= three-lane-final
+	$(MAKE) --no-print-directory THREE_DIR=$(RELEASE_2_0_DIR) THREE_MENDS= THREE_OUTLINE= three-lane-final
 	$(call same_as_release,5_route.def,$(RELEASE_2_0_HASHES),$(RELEASE_2_0_DIR)/flow,2.0)
 	$(call same_as_release,6_final.def,$(RELEASE_2_0_HASHES),$(RELEASE_2_0_DIR)/flow,2.0)
 
@@ -487,7 +524,7 @@ three-lane-2.2: three-lane-final
 
 # Sign-off of the derivative's layout, then the project's own checks on it
 .PHONY: signoff-3lane handoff-3lane
-signoff-3lane: three-lane-2.2 $(MACRO_LIBS)
+signoff-3lane: release-2.0 three-lane-2.2 three-lane-pins-check three-lane-pins-check-bad $(MACRO_LIBS)
 	signoff run $(THREE_SIGNOFF) --out build/signoff/$(basename $(notdir $(THREE_SIGNOFF))) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory three-lane-checks handoff-3lane
 
@@ -594,29 +631,8 @@ b0-final: b0-src $(B0_ACTIVITY)
 	$(call b0_make,$(B0_FLOW)/6_final.gds $(B0_FLOW)/6_final.v)
 
 # The outline and pins that B0's flow copies, taken from release 1.3's final
-# DEF. The check proves the committed file equal to a new extraction, and
-# must fail on a copy with one pin moved by one track.
-B0_PINS_BAD := $(B0_DIR)/checks/pins_bad
-
-.PHONY: b0-pins b0-pins-check b0-pins-check-bad
-b0-pins: release-1.3
-	$(PYTHON) scripts/outline_pins.py --source "release 1.3's final layout" $(METAL_FLOW)/6_final.def > $(B0_PINS).new
-	mv $(B0_PINS).new $(B0_PINS)
-
-b0-pins-check: release-1.3
-	@mkdir -p $(B0_DIR)/checks
-	$(PYTHON) scripts/outline_pins.py --source "release 1.3's final layout" $(METAL_FLOW)/6_final.def > $(B0_DIR)/checks/pins.def
-	@cmp $(B0_DIR)/checks/pins.def $(B0_PINS) || { echo "FAIL  $(B0_PINS) differs from release 1.3's final DEF"; exit 1; }
-	@echo "PASS  $(B0_PINS) holds the outline and pins of release 1.3's final DEF"
-
-b0-pins-check-bad: release-1.3
-	@mkdir -p $(B0_PINS_BAD)
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); at = text.index("\n    - clk + NET clk"); found = re.compile(r"\+ PLACED \( (\d+) (\d+) \) N").search(text, at); sys.stdout.write(text[:found.start()] + "+ PLACED ( %s %d ) N" % (found.group(1), int(found.group(2)) + 48) + text[found.end():])' \
-	    $(METAL_FLOW)/6_final.def > $(B0_PINS_BAD)/moved.def
-	$(PYTHON) scripts/outline_pins.py --source "release 1.3's final layout" $(B0_PINS_BAD)/moved.def > $(B0_PINS_BAD)/pins.def
-	@if cmp -s $(B0_PINS_BAD)/pins.def $(B0_PINS); then \
-	    echo "FAIL  the pin file check passed a layout with the clock pin moved by one track"; exit 1; fi
-	@echo "PASS  the pin file check rejects a layout with the clock pin moved by one track"
+# DEF (pin file rules below)
+$(eval $(call pin_file_rules,b0,$(B0_PINS),$(METAL_FLOW)/6_final.def,release 1.3,release-1.3,$(B0_DIR)/checks))
 
 b0-model-check: b0-src
 	cd $(B0_SRC) && $(PYTHON) model/check_model.py

@@ -13,6 +13,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the header, die area and pins of a DEF.")
     parser.add_argument("def_file")
     parser.add_argument("--source", required=True, help="the layout named in the file's comment")
+    parser.add_argument("--target", required=True, help="the make target named in the file's comment")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -36,7 +37,7 @@ def main():
 
     # Generated file banner
     print("# " + "=" * 76)
-    print(f"# Outline and pins of {args.source}, written by make b0-pins")
+    print(f"# Outline and pins of {args.source}, written by make {args.target}")
     print("# " + "=" * 76)
     print("\n".join(header))
     print("\n".join(pins))

@@ -18,6 +18,15 @@ def   = "build/three_lane/flow/6_final.def"
 gds   = "build/three_lane/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Drop-in replacement
+# ----------------------------------------------------------------------------
+# Release 2.2 takes release 2.0's slot in the processor, so its ports, pin
+# shapes, pin order and outline are those of release 2.0's final layout.
+[frozen]
+start = "build/release_2_0/flow/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
 # The faults of release 1.3, the derivative's own and those that undo the
