@@ -15,33 +15,33 @@ mtf_refit,timed_endpoints,53744
 mtf_refit,wire_length_um,432144
 mtf_refit_3lane,bench_cycles,4004
 mtf_refit_3lane,bench_refits_per_kcycle,750
-mtf_refit_3lane,cell_area_um2,11965.1
+mtf_refit_3lane,cell_area_um2,11802.9
 mtf_refit_3lane,core_area_um2,30609.1
 mtf_refit_3lane,die_area_um2,31380.2
 mtf_refit_3lane,excepted_endpoints,0
 mtf_refit_3lane,exceptions,2
-mtf_refit_3lane,hold_slack_ns,0.011315
+mtf_refit_3lane,hold_slack_ns,0.010657
 mtf_refit_3lane,period_ns,1
-mtf_refit_3lane,power_mw,70.5082
-mtf_refit_3lane,setup_slack_ns,0.056221
-mtf_refit_3lane,synth_cells,56041
+mtf_refit_3lane,power_mw,70.0512
+mtf_refit_3lane,setup_slack_ns,0.063891
+mtf_refit_3lane,synth_cells,55928
 mtf_refit_3lane,timed_endpoints,63772
-mtf_refit_3lane,wire_length_um,517608
+mtf_refit_3lane,wire_length_um,513753
 mtf_refit_b0,bench_cycles,4004
 mtf_refit_b0,bench_refits_per_kcycle,500
-mtf_refit_b0,cell_area_um2,9062.97
+mtf_refit_b0,cell_area_um2,9093.04
 mtf_refit_b0,core_area_um2,27650.1
 mtf_refit_b0,die_area_um2,28383.4
 mtf_refit_b0,excepted_endpoints,0
 mtf_refit_b0,exceptions,2
-mtf_refit_b0,hold_slack_ns,0.008296
-mtf_refit_b0,logic_power_mw,27.2289
+mtf_refit_b0,hold_slack_ns,0.006907
+mtf_refit_b0,logic_power_mw,27.5498
 mtf_refit_b0,period_ns,1
-mtf_refit_b0,power_mw,75.3319
-mtf_refit_b0,setup_slack_ns,0.038091
-mtf_refit_b0,synth_cells,48235
+mtf_refit_b0,power_mw,75.6633
+mtf_refit_b0,setup_slack_ns,0.040429
+mtf_refit_b0,synth_cells,48083
 mtf_refit_b0,timed_endpoints,53906
-mtf_refit_b0,wire_length_um,412062
+mtf_refit_b0,wire_length_um,419701
 mtf_refit_eco,bench_cycles,4004
 mtf_refit_eco,bench_refits_per_kcycle,500
 mtf_refit_eco,cell_area_um2,9728.39
