@@ -463,12 +463,14 @@ listed below.
        had differed by 15 ps both routed to +50.1 ps.
      - run r33, and the derivative's sign-off (runs r34 and r35)
 
-3. Findings on revision B0 and release 2.0
-==========================================
+3. Findings on revision B0 and the derivative
+=============================================
 
 Revision B0 is the two-lane block's next all-layer layout, with at least
-15% less logic power at full rate. The change review of its plan, and the
-review of release 2.0, found the cases below.
+15% less logic power at full rate. The change review of its plan and the
+review of release 2.0 found the cases below. Rows R22-1 to R22-3 are the
+two data faults that release 2.2 mends on both products and the gap in CI
+that it closes for B0.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +570,44 @@ review of release 2.0, found the cases below.
        2.50%, the derivative 89.90 mW and 2.57%, both under 3%. B0 is judged
        at full rate by its limits.
      - run r36, and B0's sign-off (run r39)
+   * - R22-1
+     - A table high-half write is accepted at ``axi_clk`` edge *A*, and an
+       AXI reset is first sampled at *A* + 4. The reset cleared the slave's
+       word and staging registers one ``clk`` cycle before the core dropped
+       the access, so the issued write reached the macro with zero data,
+       and both halves of the word read back 0.
+     - serious
+     - The write enables of the table macros are gated with the slave's
+       registered AXI reset (``axi_reset_seen_n``). The word keeps its old
+       value or takes the written word (*mtf_refit interface*, section 4.4).
+     - the 32 trials at the end of ``reset_axi`` and the planted fault
+       ``table_write_after_axi_reset.patch``, which fails ``reset_axi``, on
+       both products (run r43)
+   * - R22-2
+     - A neighbor strobe is accepted at *S* + 2, and a later one is
+       refused, at *S* + 12 (outside the window) or at *S* + 6 (a second
+       strobe for the own crossing). The open neighbor crossing went on, so
+       a neighbor station 4 stub of quality 15 after the refused strobe
+       took rank 0, and NBR_DROP did not count it.
+     - serious
+     - Every neighbor strobe, accepted or not, ends the open neighbor
+       crossing, so the words of a refused strobe's port cycle and those
+       after it are dropped and counted in NBR_DROP (specification, section
+       4.3).
+     - the four crossings at the end of ``neighbor`` and the planted fault
+       ``refused_strobe_keeps_crossing.patch``, which fails ``neighbor``, on
+       both products (run r43)
+   * - R22-3
+     - CI did not build B0's layout. B0's own constraints, its one layout
+       timing exception on ``scan_en``, its level settings and its gated
+       stub banks were read only by ``make signoff``, and CI ran release
+       1.0's layout and release 1.3's function in their place.
+     - medium
+     - B0's flow copies its outline and pins from a committed pin file, so
+       CI places B0 with its own constraints and settings, checks the
+       placed netlist against the RTL for equivalence, and runs early
+       sign-off, the floorplan check and B0's coverage and mutants.
+     - CI (run r43, in which a clean clone ran ``.ci/run`` in 624 s)
 
 4. Checked and held
 ===================

@@ -477,11 +477,22 @@ the items below differ.
 9.1 Outline and macros
 ----------------------
 
-The floorplan stage sizes the core from the derivative's synthesis as it
-does for the block: 8,662.7 um2 of standard cells and 7,865.1 um2 of macros
-at 54% give 30,607 um2, and the 1.4 to 1 die with its 1.08 um margin is
-209.034 x 150.120 um (31,380 um2), with a core of 206.874 x 147.960 um
-(run r29). The macros stand as below.
+Release 2.0's floorplan stage sized the core from the derivative's
+synthesis as it does for the block. Its 8,662.7 um2 of standard cells and
+7,865.1 um2 of macros at 54% gave 30,607 um2, and the 1.4 to 1 die with its
+1.08 um margin is 209.034 x 150.120 um (31,380 um2), with a core of
+206.874 x 147.960 um (run r29).
+
+Release 2.2 keeps that outline and its pins, so that it takes release
+2.0's slot. Its floorplan stage reads the die and every signal pin from the
+committed pin file ``derivative/release_2_0_pins.def``, the header, die
+area and pins of release 2.0's final DEF, and the placement stage leaves
+the pins where they are. ``make three-lane-pins`` writes the file, and
+``make signoff`` proves it equal to a new extraction. Sign-off's frozen
+check holds ports, pin shapes, pin order and outline to release 2.0's
+final DEF. Release 2.2's cells (8,648.5 um2) with the macros fill 53.9% of
+the core at the start (run r43). The macros stand as below in both
+releases.
 
 ======================== ==================== ========= ========= ======
 Instance                 Macro                x         y         Orient
@@ -527,7 +538,8 @@ The lanes' multiplier stages hold the design's least setup slack. The
 route stage's last repair, on extracted wires, aims at 50 ps of setup slack
 on the derivative, since without a margin of its own the routed slack of
 these stages moved by 29 ps from one layout of the same placement to the
-next (run r33).
+next (run r33). Release 2.2's layout meets setup by 63.9 ps at SS and hold
+by 10.7 ps at FF, with 513,753 um of wire (run r43).
 
 9.3 Pins and supply
 -------------------
@@ -555,10 +567,11 @@ the spacing to the macro's supply pin (run r30).
 The spare groups are those of section 8.1, placed by the placement stage
 after legalization, so every later stage keeps them in place. The cells
 grew by 23% and the core by 10% against the block, so the lattice step is
-10 um (section 8.3 has 11 um), which keeps the spares at 1.2% of the logic
-cell area: 108 groups (76 on the grid, 30 at dense centres and 2 for cells
-beyond reach), 1,296 cells and 143.3 um2. The reach is 30.4 um, as on the
-block.
+10 um (section 8.3 has 11 um), which keeps the spares at 1.2% of the cell
+area. Release 2.2's layout holds 107 groups (76 on the lattice, 30 at dense
+centres and 1 for cells beyond reach), 1,284 cells and 142.0 um2. The
+reach is 30.4 um, as on the block, and every logic cell lies within
+28.3 um of a whole group, with a median of 9.3 um (run r43).
 
 The revision bits of STATUS[11:8] are each driven by one of a tie-high
 and a tie-low cell (``u_axi_regs.u_revision.gen_bit[k].u_high`` and
@@ -580,12 +593,19 @@ lattice on that outline.
 ---------------------
 
 The floorplan stage reads the die and every signal pin's shape, layer and
-status from release 1.3's final DEF, in place of sizing the core from the
-synthesized cells, and the placement stage leaves the pins where they are.
-The die is 199.098 x 142.560 um with a core of 196.938 x 140.400 um, and
-B0's cells with the macros fill 54.1% of it at the start. Sign-off's frozen
-check holds ports, pin shapes, pin order and outline to release 1.3's
-final DEF, and B0's hand-off LEF is compared with release 1.3's.
+status from the committed pin file ``b0/release_1_3_pins.def``, in place of
+sizing the core from the synthesized cells, and the placement stage leaves
+the pins where they are. The file holds the header, die area and pins of
+release 1.3's final DEF. ``make b0-pins`` writes it, and ``make signoff``
+proves it equal to a new extraction, so B0's flow, in CI as well, needs no
+build of release 1.3. Release 2.1 is rebuilt, as released, from release
+1.3's final DEF itself.
+
+The die is 199.098 x 142.560 um with a core of 196.938 x 140.400 um. B0's
+cells (7,303.8 um2) with the macros (7,865.1 um2) fill 54.9% of the core
+at the start (run r43). Sign-off's frozen check holds ports, pin shapes,
+pin order and outline to release 1.3's final DEF, and B0's hand-off LEF is
+compared with release 1.3's.
 
 10.2 Placement
 --------------
@@ -593,8 +613,8 @@ final DEF, and B0's hand-off LEF is compared with release 1.3's.
 The placement aims at a density of 0.78 in place of the block's 0.62. The
 cells then sit closer, the clock tree needed 1,005 buffers in place of
 1,359, and the nets that switch with the data are shorter, for about 0.9
-mW of B0's saving (run r37). The released layout routed with no marker and
-met setup by 38.1 ps (run r39).
+mW of B0's saving (run r37). Release 2.2's layout meets setup by 40.4 ps
+at SS, with 419,701 um of wire (run r43).
 
 10.3 Spare cells
 ----------------
@@ -606,11 +626,11 @@ cells may leave no logic: on run r38's layout, 36 hold cells of the north
 edge's output ports (x = 173 to 179 um, y = 139 to 141 um) lay up to
 38.3 um from a whole group, beyond the reach of 30.4 um. B0 therefore also
 covers the row point nearest each of its 680 signal pins
-(``spare(port_points)``), as it covers a logic cell. The released layout
-holds 96 groups (62 on the lattice, 31 where the likely units are dense,
-3 cover groups, one of them at the north edge's pins), 1,152 cells and
-127.4 um2, 1.4% of the cell area, and every logic cell lies within 25.2 um
-of a whole group (median 9.3 um; run r39).
+(``spare(port_points)``), as it covers a logic cell. Release 2.2's layout
+holds 90 groups (62 on the lattice, 25 where the likely units are dense
+and 3 cover groups), 1,080 cells and 119.4 um2, 1.3% of the cell area.
+Every logic cell lies within 25.3 um of a whole group, with a median of
+9.5 um (run r43).
 
 10.4 Scan chains
 ----------------
@@ -643,8 +663,9 @@ and gives what lies above it to power; since that recovery sizes cells on
 setup slack alone, hold is repaired once more after it. At a 2 ps margin
 after routing, sign-off read a path from the register slave's write data
 (``axi_clk``) into a gain bank's write data (``clk``) at -0.1 ps at FF,
-2.3 ps below the flow's own figure; at 5 ps it reads hold at +8.3 ps, for
-about 0.07 mW more in the flow's estimate (run r39).
+2.3 ps below the flow's own figure, and the 5 ps margin cost about 0.07 mW
+in the flow's estimate (run r39). Release 2.2's layout meets hold by
+6.9 ps at FF (run r43).
 
 ``scan_en`` is timed at the tester's budget, 5 ns over ten core clock
 periods, and not at half a core clock period. The port changes only while

@@ -66,6 +66,12 @@ Reset         Minimum length           Input budget
 ``axi_rst_n`` 2 ``axi_clk`` cycles     900 ps against ``axi_clk``
 ============= ======================== ====================================
 
+Releases 1.0 to 2.1 differ in one case. A table high-half write that an
+AXI reset abandons after the core has issued it writes its word as zero,
+and the lanes read zero from that word until software writes it again.
+From release 2.2 the word keeps its old value or takes the written word
+(*mtf_refit interface*, section 4.4).
+
 4. Streams
 ==========
 
@@ -78,6 +84,13 @@ crossing outside that window is dropped and counted.
 
 The track and vertex streams cannot be held off. The global sorter must take
 one word of each in every cycle.
+
+In releases 1.0 to 2.1 a refused neighbor strobe does not end an open
+neighbor crossing. The words of its port cycle and those after it are then
+written into the open crossing's slot, where the seed ranking can use
+them, and NBR_DROP does not count them. From release 2.2 every neighbor
+strobe, accepted or not, ends the open crossing, and those words are
+dropped and counted.
 
 5. Tables
 =========
@@ -244,18 +257,24 @@ repeater. 963 spare cells are left, among them all 83 spare flops and all
 9. Three-lane derivative
 ========================
 
-The derivative ``mtf_refit_3lane``, released first in release 2.0, has the
-block's ports, clocks, resets, modes, pin edges and pin order, and refits
-three candidates every four cycles (750 refits per 1000 cycles) for wedges
-whose occupancy needs them. The items below are those that differ from the
-block. Its hand-off views, the same set as in section 7, are built by
-``make handoff-3lane`` into ``build/three_lane/handoff`` from its sign-off
-run, and checked as the block's (run r34).
+The derivative ``mtf_refit_3lane`` has the block's ports, clocks, resets,
+modes, pin edges and pin order, and refits three candidates every four
+cycles (750 refits per 1000 cycles) for wedges whose occupancy needs them.
+Release 2.0 was its first layout, and release 2.2 is a new layout of its
+sources with the two mends of sections 3 and 4, which takes release 2.0's
+slot. The items below are those that differ from the block, with the
+figures of release 2.2 (run r43). Its hand-off views, the same set as in
+section 7, are built by ``make handoff-3lane`` into
+``build/three_lane/handoff`` from its sign-off run, and checked as the
+block's.
 
 9.1 Outline and pins
 --------------------
 
 The outline is larger, and the pins keep their edges, layers and order.
+Release 2.2 has release 2.0's outline and pins, and sign-off's frozen check
+holds its ports, pin shapes, pin order and outline to release 2.0's final
+layout.
 
 =========================== ============================ ============================
 Item                        Block                        Derivative
@@ -277,12 +296,12 @@ pin.
 The supply follows section 6 on the derivative's own die: the same 40 um
 bump lattice from the die's lower left corner, with 10 bumps a rail, whose
 feed points ``make three-lane-bumps`` writes from the derivative's grid.
-Power at SS on the whole workload run is 70.5 mW, of which 48.0 mW are the
-16 macros at the specified 3 mW each, and the worst static drop is 2.31%
-(14.6 mV) at that lattice (run r34). With the lanes at full rate the
-derivative draws 89.90 mW, about 143 mA or 14.3 mA a bump, and its worst
-drop is 2.57% (16.2 mV) on VSS, under the limit of 3% (run r36). The macro
-figures are estimates (section 6).
+Power at SS on the whole workload run is 70.05 mW, of which 48.05 mW are
+the 16 macros at the specified 3 mW each, and the worst static drop is
+2.30% (14.5 mV) at that lattice. With the lanes at full rate the
+derivative draws 89.35 mW, about 142 mA or 14.2 mA a bump, and its worst
+drop is 2.57% (16.2 mV) on VSS, under the limit of 3%. The macro figures
+are estimates (section 6).
 
 9.3 STATUS and revision
 -----------------------
@@ -294,8 +313,12 @@ section 3.2).
 STATUS bits   Block             Derivative
 ============= ================= =================
 [7:4] LANES   2                 3
-[11:8]        1 (release 1.3)   1 (first layout)
+[11:8]        1 (B0: 2)         1
 ============= ================= =================
+
+STATUS[11:8] of the derivative reads 1 in releases 2.0 and 2.2 alike.
+Release 2.2 reads the same revision as the layout that it replaces, so
+software cannot tell the two releases apart by STATUS.
 
 Each revision bit of the derivative is driven by one of a tie-high and a
 tie-low cell that both stay in the layout (floorplan note, section 9.4). A
@@ -304,17 +327,34 @@ output of one cell to the other's, in the signal layers beside the cells,
 with no spare cell and no change to the base layers. The derivative's spare groups
 serve a logic fix as the block's do (section 8).
 
+9.4 Timing views
+----------------
+
+The chip balances its trees to the derivative's own insertion delays,
+which its Liberty views carry. The mean arrivals at the registers, from the
+project's clock skew check on release 2.2's layout (run r43), are given
+below.
+
+=========== ============= =============
+Clock       SS            FF
+=========== ============= =============
+``clk``     279.8 ps      166.8 ps
+``axi_clk`` 305.1 ps      178.4 ps
+=========== ============= =============
+
 10. Revision B0
 ===============
 
-Revision B0 (release 2.1) replaces release 1.3 in the same slot. Its
-outline, pins, pin order, layers, supply straps and bump lattice are
-release 1.3's: sign-off's frozen check holds ports, pin shapes, pin order
-and outline to release 1.3's final layout, and its hand-off LEF has the
-same size, pins and covered layers (``make b0-lef``). Its function is
-release 1.3's, and it is one all-layer layout with spare groups of its own
-(floorplan note, section 10). The chip team changes the views and nothing
-else. What differs is listed below.
+Revision B0 replaces release 1.3 in the same slot. Release 2.1 was its
+first layout, and release 2.2 is a new layout of its sources with the two
+mends of sections 3 and 4. Its outline, pins, pin order, layers, supply
+straps and bump lattice are release 1.3's. Sign-off's frozen check holds
+ports, pin shapes, pin order and outline to release 1.3's final layout,
+and its hand-off LEF has the same size, pins and covered layers (``make
+b0-lef``). Its function is release 1.3's with the two mends, and it is one
+all-layer layout with spare groups of its own (floorplan note, section
+10). The chip team changes the views and nothing else. What differs is
+listed below, with the figures of release 2.2 (run r43).
 
 10.1 Power
 ----------
@@ -323,26 +363,28 @@ The block draws less at full rate, with the lanes busy, which is where the
 supply and the drop are judged.
 
 =============================== ================= =================
-Power at SS                     Release 1.3       B0
+Power at SS                     Release 1.3       B0, release 2.2
 =============================== ================= =================
-full rate, logic                33.15 mW (r36)    27.23 mW (r39)
-full rate, with the macros      81.20 mW (r36)    75.33 mW (r39)
-whole workload run, logic       18.71 mW (r35)    14.74 mW (r39)
-static drop at full rate, VSS   2.50% (r36)       2.39% (r39)
-static drop at full rate, VDD   1.83% (r36)       1.76% (r39)
+full rate, logic                33.15 mW (r36)    27.55 mW (r43)
+full rate, with the macros      81.20 mW (r36)    75.66 mW (r43)
+whole workload run, logic       18.71 mW (r35)    14.88 mW (r43)
+static drop at full rate, VSS   2.50% (r36)       2.39% (r43)
+static drop at full rate, VDD   1.83% (r36)       1.76% (r43)
 =============================== ================= =================
 
-Twelve blocks in a processor draw about 70 mW less at full rate. The
+Twelve blocks in a processor draw about 66 mW less at full rate. The
 supply current at full rate is about 120 mA, 12 mA a bump of each rail. The
 macros' share is their specified 3 mW each, so all totals are estimates.
 
 10.2 STATUS
 -----------
 
-STATUS[11:8] reads 2 (*mtf_refit interface*, section 3.2). The bits are
-built as on the derivative, each from one of a tie-high and a tie-low cell
-that both stay in the layout, so that a metal-only change of B0 can step
-the revision again.
+STATUS[11:8] reads 2 (*mtf_refit interface*, section 3.2) in releases 2.1
+and 2.2 alike. Release 2.2 reads the same revision as the layout that it
+replaces, so software cannot tell the two releases apart by STATUS. The
+bits are built as on the derivative, each from one of a tie-high and a
+tie-low cell that both stay in the layout, so that a metal-only change of
+B0 can step the revision again.
 
 10.3 Timing views
 -----------------
@@ -350,15 +392,15 @@ the revision again.
 B0's clock trees are shorter than release 1.3's, so the chip must balance
 its trees to B0's insertion delays, which its Liberty views carry. The mean
 arrivals at the registers are given below, B0's from the project's clock
-skew check on its released layout (runs r39 and r41) and release 1.3's as
-in section 2.
+skew check on release 2.2's layout (run r43) and release 1.3's as in
+section 2.
 
 =========== ============= ============= ============= =============
 Clock       Release 1.3   Release 1.3   B0, SS        B0, FF
             SS            FF
 =========== ============= ============= ============= =============
-``clk``     276.8 ps      165.6 ps      243.9 ps      146.4 ps
-``axi_clk`` 279.3 ps      163.3 ps      257.5 ps      150.7 ps
+``clk``     276.8 ps      165.6 ps      243.6 ps      146.7 ps
+``axi_clk`` 279.3 ps      163.3 ps      269.7 ps      158.0 ps
 =========== ============= ============= ============= =============
 
 The clock and port budgets of sections 1 to 5 are unchanged, and

@@ -202,20 +202,24 @@ word, strobe, track or vertex at its port), and SEED_DROP includes the seeds
 that a crossing drops from cycle *S* + 76.
 
 The revision in STATUS[11:8] is the block's layout revision: 0 in releases
-1.0 to 1.2, 1 in release 1.3 and 2 in revision B0 (release 2.1), which has
-release 1.3's function. Software may read it to tell whether the drop
-counters can be cleared by a write, which holds from revision 1 on.
+1.0 to 1.2, 1 in release 1.3 and 2 in revision B0, which has release 1.3's
+function with the two mends of section 4.4 and of the *mtf_refit
+specification*, section 4.3. Software may read it to tell whether the drop
+counters can be cleared by a write, which holds from revision 1 on. B0's
+first layout (release 2.1), without the mends, also reads 2, so the
+revision does not tell whether a block has them.
 
 The three-lane derivative (*mtf_refit specification*, section 17) has the
-same register map and the same function as release 1.3. The STATUS fields
-that differ are listed below.
+same register map and the same function as B0. The STATUS fields that
+differ are listed below.
 
 =========== ======= ==================================================
 Bits        Value   Meaning
 =========== ======= ==================================================
 [7:4]       3       LANES
-[11:8]      1       revision of the derivative's first layout, from
-                    which the drop counters are cleared by a write
+[11:8]      1       the derivative's layout revision, from which the
+                    drop counters are cleared by a write; releases 2.0
+                    and 2.2 both read 1
 =========== ======= ==================================================
 
 3.3 Table access

@@ -520,7 +520,9 @@ registers, and is high for the one ``axi_clk`` cycle in which the write
 executes. Since ``axi_clk`` is ``clk`` divided by two, the crossing is
 synchronous and timed in one ``clk`` period; each counter's clock gate opens
 for the clear as for its reset, and the two ``clk`` cycles of the clear count
-no increment. STATUS[11:8] gives the block's revision, 1 from release 1.3.
+no increment. STATUS[11:8] gives the layout revision, which is 1 in
+release 1.3 and in the derivative, and 2 in revision B0 (sections 17.4 and
+18).
 
 ============== ====================================================== ==========
 Counter        Counts                                                 Kind
@@ -640,6 +642,16 @@ The frozen netlist's standard cells (7,064 um2) and the macros (7,865 um2)
 fill 54.0% of a core of 196.938 x 140.400 um. The die is 199.098 x 142.560
 um, 28,383 um2, a ratio of 1.397 to 1.
 
+Release 2.2 changes the RTL of both products to mend two data faults that
+releases 1.0 to 2.1 carry (design review record, section 3, findings R22-1
+and R22-2). The write enables of the table macros are gated with the
+slave's registered AXI reset, so a table high-half write that an AXI reset
+abandons leaves its word at the old value or at the written word
+(*mtf_refit interface*, section 4.4). Every neighbor strobe, accepted or
+not, ends the open neighbor crossing, so the words of a refused strobe's
+port cycle and those after it are dropped and counted in NBR_DROP (section
+4.3).
+
 17. Three-lane derivative
 =========================
 
@@ -648,8 +660,10 @@ occupancy needs more refits per crossing. Its RTL is release 1.3's with
 ``LANES`` = 3 as the default of the top level, which keeps the name
 ``mtf_refit``, its ports, clocks, modes and resets, and every latency of
 section 3.1. A step still takes exactly 13 cycles and a lookup exactly 4.
-The derivative has a layout of its own, and the two-lane block stays as
-released.
+The derivative has a layout of its own. Release 2.0 was its first layout,
+and release 2.2 is a new layout of its sources with the two mends of
+section 16, on release 2.0's outline and pins, so that it takes release
+2.0's slot in the processor.
 
 17.1 Figures
 ------------
@@ -657,8 +671,7 @@ released.
 The figures that depend on the lane count are compared below. Response
 times count ``clk`` cycles from the ``axi_clk`` edge that accepts the
 access, with no core reset in between. The testbench holds every table
-access of every case to them, at two lanes in run r35 and at three in run
-r34.
+access of every case to them, at both lane counts (run r43).
 
 =============================================== ============== ===============
 Item                                            Two lanes      Three lanes
@@ -673,7 +686,7 @@ wait of a table access for an idle slot         0 or 1 cycle   0 to 3 cycles
 response to a table high-half write             6 or 8 cycles  6 to 10 cycles
 response to a table read                        8 or 10 cycles 8 to 12 cycles
 STATUS[7:4]                                     2              3
-STATUS[11:8]                                    1              1 (first layout)
+STATUS[11:8]                                    1 (B0: 2)      1
 =============================================== ============== ===============
 
 17.2 Seeds and tracks
@@ -717,7 +730,9 @@ interface*, section 4.1, which the derivative keeps. For a wait *w* of 0,
 STATUS[11:8] gives the derivative's own layout revision, which counts apart
 from the two-lane block's (*mtf_refit interface*, section 3.2). Each
 revision bit is built from a cell whose value one metal connection sets, so
-that a metal-only change of a later layout can step it.
+that a metal-only change of a later layout can step it. STATUS[11:8] reads
+1 in releases 2.0 and 2.2 alike, since release 2.2 was not stepped, so
+software cannot tell the two releases apart by STATUS.
 
 17.5 Verification
 -----------------
@@ -733,11 +748,15 @@ empty while a seed of its crossing waited.
 18. Revision B0
 ===============
 
-Revision B0 (``mtf_refit_b0``, release 2.1) is the two-lane block's next
-all-layer layout. It has release 1.3's function, ports, clocks, modes and
-latencies, on release 1.3's outline with its pins, pin order, layers, power
+Revision B0 (``mtf_refit_b0``) is the two-lane block's next all-layer
+layout. Release 2.1 was its first layout, and release 2.2 is a new layout
+of its sources with the two mends of section 16. It has release 1.3's
+ports, clocks, modes and latencies, and release 1.3's function with those
+mends, on release 1.3's outline with its pins, pin order, layers, power
 grid and bump lattice, so that a processor takes either revision in the
 same slot. A step still takes exactly 13 cycles and a lookup exactly 4.
+STATUS[11:8] reads 2 in releases 2.1 and 2.2, since release 2.2 was not
+stepped, so software cannot tell the two releases apart by STATUS.
 Its aim is less logic power with the lanes at full rate: at most 28.1 mW at
 SS, 15% below release 1.3's 33.15 mW, with at least 20 ps of setup slack.
 Twelve blocks sit in each processor, so the saving counts twelve times.
@@ -748,9 +767,9 @@ Twelve blocks sit in each processor, so the saving counts twelve times.
 Power is sign-off's figure on the final netlist with extracted parasitics,
 at SS, on the workload run from 2,200 to 3,550 ns. In that window every
 stage of both lanes holds a candidate. The logic figure is the total less
-the macros' fixed 48.06 mW. The whole workload run is no measure of
-operation, since its first 2,069 cycles preload the tables with the lanes
-idle.
+the macros, which draw about 48.1 mW. The whole workload run is no measure
+of operation, since its first 2,069 cycles preload the tables with the
+lanes idle.
 
 Release 1.3's power in the window, by kind of cell (run r36), sets the
 plan below. The clock pins of the flip-flops and the data that they hold
@@ -763,22 +782,20 @@ their data stand still.
 Kind                Release   Plan      B0 (mW)   Cause of the saving
                     1.3 (mW)  (mW)
 =================== ========= ========= ========= ==========================================
-flip-flops          14.09     13.3      13.29     word-valid bits of the stub banks gated
-combinational       6.88      6.6       6.40      mapping weighed for power, denser placement
-clock tree          6.84      6.0       5.15      no clock behind the gated bits, denser
+flip-flops          14.09     13.3      13.25     word-valid bits of the stub banks gated
+combinational       6.88      6.6       6.33      mapping weighed for power, denser placement
+clock tree          6.84      6.0       5.40      no clock behind the gated bits, denser
                                                   placement, skew bound of 60 ps
-hold buffers        2.78      0.5       0.49      chains by clock leaf, delay cells, margins
-repair buffers      1.70      1.3       0.93      mapping, denser placement
+hold buffers        2.78      0.5       0.58      chains by clock leaf, delay cells, margins
+repair buffers      1.70      1.3       1.04      mapping, denser placement
 port buffers        0.50      0.5       0.48
-clock gates         0.35      0.5       0.49      32 gates for the stub banks, 17 from
+clock gates         0.35      0.5       0.46      32 gates for the stub banks, 17 from
                                                   synthesis
-total               33.15     28.1      27.23
+total               33.15     28.1      27.55
 =================== ========= ========= ========= ==========================================
 
-B0's figures are from the sign-off of its released layout (run r39), and
-run r37 records each attempt on the way. Run r38's layout drew 27.33 mW;
-the released one differs in its spare groups and its hold margin after
-routing (floorplan note, sections 10.3 and 10.5).
+B0's figures are from the sign-off of release 2.2's layout (run r43), and
+run r37 records each attempt on the way to the plan.
 
 The same budget by unit is given below. The top level holds the cells
 that the layout inserts (tree, hold, repair and port buffers), so most of
@@ -788,15 +805,15 @@ the saving falls there.
 Unit                Release   Plan      B0 (mW)
                     1.3 (mW)  (mW)
 =================== ========= ========= =========
-lanes               12.77     12.6      12.57
-pair unit           3.02      3.0       2.99
-lookup crossbar     1.43      1.4       1.35
+lanes               12.77     12.6      12.46
+pair unit           3.02      3.0       2.98
+lookup crossbar     1.43      1.4       1.33
 stub banks          1.31      0.5       0.48
-stub ingest         0.95      0.95      0.98
-exchange receiver   0.55      0.55      0.57
+stub ingest         0.95      0.95      0.97
+exchange receiver   0.55      0.55      0.56
 seed scheduler      0.67      0.65      0.64
-other units         0.04      0.04      0.04
-top level           12.40     8.5       7.61
+other units         0.04      0.04      0.03
+top level           12.40     8.5       8.10
 =================== ========= ========= =========
 
 18.2 Stub banks
@@ -809,9 +826,11 @@ the bank, yet release 1.3 clocks all 1,024 of them in every cycle. In B0
 each quarter of a bank's bits (32 words, four slots) has a clock gate
 whose enable is the core reset, a write into the quarter or a clear of one
 of its slots. The gate's test enable is ``scan_en``, as for every other
-gate. The bits take the same values in every cycle, which the equivalence
-of B0's placed netlist with B0's sources without the gates proves
-(``make b0-gating-equivalence``).
+gate. The bits must take the same values in every cycle as without the
+gates. The equivalence check of B0's placed netlist against B0's sources
+without the gates (``make b0-gating-equivalence``) passes, but it also
+passes references with faults in the stub banks, so it is no proof of this
+(run r39).
 
 18.3 Scan chains and hold
 -------------------------
@@ -824,8 +843,9 @@ wherever a chain stands it goes on to the nearest clock gate's branch, the
 nearest leaf of that branch and the nearest flop on that leaf. A shift
 path between flops of one leaf sees no skew and needs no buffer. Hold is
 repaired with the library's delay cells, which give a buffer's delay for
-less input capacitance, and to a margin of 2 ps, which sign-off's
-extraction holds at the fast corner.
+less input capacitance, to a margin of 2 ps after the clock tree and 5 ps
+after routing, so that hold still meets at the fast corner on sign-off's
+extraction (+6.91 ps in run r43).
 
 18.4 Scan enable
 ----------------
