@@ -225,7 +225,9 @@ fingerprint::
 -----
 
 A clean clone of commit ``17898de`` ran ``.ci/run`` with an empty home
-folder, in 624 s, while B0's sign-off shared the machine, and passed. B0's
+folder, in 624 s, while B0's sign-off shared the machine, and passed. A
+clean clone of commit ``aa98322``, which holds the derivative's pin file,
+passed in 439 s while run r44 shared the machine. B0's
 share placed B0 with its own settings and constraints (85 floorplan rules
 passed), proved the placed netlist equal to the RTL, ran early sign-off,
 the reset and lane checks and B0's coverage (lines 99.2%, branches 98.4%)

@@ -33,7 +33,8 @@ machine's stop), and r41 repeated the clean rebuild whole; the figures of
 r40 and r41 are B0's. r42 signed release 1.3 off again in run r41's
 clone. r43 laid out B0 and the derivative again with the data mends of
 release 2.2, with a row for each product, and r44 rebuilt every release
-from a clean checkout and signed release 2.2 off.
+from a clean checkout and signed release 2.2 off; its row gives B0's
+figures.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
@@ -86,6 +87,7 @@ Run                            Stage reached  WNS (ps)   TNS (ps)   Hold (ps)   
 ``r42_release_1_3_signoff``    sign-off       +53.80     0          +12.85      0          0       9,728
 ``r43_release_2_2``, B0        sign-off       +40.43     0          +6.91       0          0       9,093
 ``r43_release_2_2``, 3 lanes   sign-off       +63.89     0          +10.66      0          0       11,661
+``r44_clean_rebuild``          sign-off       +40.43     0          +6.91       0          0       9,093
 ============================== ============== ========== ========== =========== ========== ======= ===========
 
 The one setup and hold miss left in ``r04_routed_timing`` was the path from
