@@ -538,11 +538,12 @@ three-lane-checks: three-lane-final
 handoff-3lane: three-lane-final
 	$(call three_make,handoff handoff-check handoff-check-bad)
 
-# The derivative's share of CI: lock, design and bench, and the flow through
-# placement with the placed netlist proved equal to the RTL
+# The derivative's share of CI: lock, design, bench, coverage and mutants,
+# and the flow through placement with the placed netlist proved equal to the
+# RTL, early sign-off and the floorplan check
 .PHONY: three-lane-ci
 three-lane-ci: three-lane-src $(MACRO_LIBS)
-	signoff run $(THREE_SIGNOFF) --only lock,design,bench --out $(CHECK_DIR)/three_lane_ci
+	signoff run $(THREE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/three_lane_ci
 	$(call three_make,place equivalence early check-floorplan)
 
 three-lane-model-check: three-lane-src
