@@ -34,7 +34,8 @@ r40 and r41 are B0's. r42 signed release 1.3 off again in run r41's
 clone. r43 laid out B0 and the derivative again with the data mends of
 release 2.2, with a row for each product, and r44 rebuilt every release
 from a clean checkout and signed release 2.2 off; its row gives B0's
-figures.
+figures. r45 ran CI only, once the derivative's coverage and mutants had
+joined it, and has no row.
 The SRAM macros' typical-only views are derated by 10%, so every figure
 that crosses a macro is an estimate.
 WNS and TNS are for setup on ``clk``, hold is the worst hold slack over both
