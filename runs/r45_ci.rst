@@ -23,7 +23,9 @@ A clean clone of commit ``3d230c7``, with an empty build folder, ran
        bash -c 'time .ci/run'
 
 It passed with exit status 0 in 472 s (7 minutes 52 seconds), under the
-20-minute aim. The clone has no locked limits beside it, so sign-off's lock
+20-minute aim. A clean clone of commit ``cae735e``, which adds only the
+README's wording and this record, ran it the same way and passed in 444 s.
+The clone has no locked limits beside it, so sign-off's lock
 check read not applicable in both products' calls, as in every CI run.
 
 2. Sign-off's checks in CI
